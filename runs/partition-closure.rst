@@ -207,9 +207,32 @@ gatesim and mutants among them, and failed two::
    11    met        met        SRAM clocks from ungated nodes
    13    -0.596 ns  +0.052 ns  rows cut along the macros' long edges
    18    -0.252 ns  +0.027 ns  rows 3 um short of the macros' sides
+   20    +0.165 ns  +0.044 ns  east pins above the chip's feedback columns
    ===== ========== ========== ==============================================
 
-The delay-row enable and its clock-pin slew stay open (signoff/pending). The
-partition's register skew at the slow corner, read by ``make
-check-targets-eq_mf`` on run 13, was 0.780 ns against the specification's
-0.4 ns; it was not read again on run 18.
+Run 20: east pins above the feedback columns
+--------------------------------------------
+
+At the chip, the feedback macros stand in 784.5 um columns in front of the
+partition's east edge from its bottom up, and the partition's east pins of run
+18 (y 545 to 813 um over its bottom) faced the first of them. Run 20 confines
+the east pins to 840 to 1,180 um (``EAST_PINS_FROM`` and ``EAST_PINS_TO``,
+flow/eq_mf/pins.tcl); the pin placer put them at 840.3 to 1,018.4 um. The
+flow ran from synthesis to the routed views in 27 minutes on 8 threads
+(``make NUM_CORES=8 views-eq_mf``). Sign-off (``signoff run
+signoff/eq_mf.toml -j 6 --record --out build/signoff/eq_mf_r20``) passed 24
+checks, drc, lvs, gatesim (20 of 20), mutants, coverage, grid and ir among
+them, and read +0.165 ns setup and +0.044 ns hold, so the delay-row miss of
+run 18 is gone. Three checks fail, each a row in signoff/pending::
+
+    fail nets: 1 nets break an antenna rule: net6558 on Metal3 at _48234_/A (ratio 247.42, at most 200.00)
+    fail slew/func/slow_1p08V_125C: 8 pins over; worst u_tap1.u_mem/A_BM[20] 0.6138 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 160.49 ps (at most 150), gen_lane[3].gen_used.u_lane.x_q[9]$_DFF_PN0_/CLK; 6 of 2543 pins over
+
+The slow-corner and the clock-pin slews repeat in shift mode. ``make
+check-targets-eq_mf`` on run 20 read a register skew of 0.742 ns at the slow
+corner and 0.439 ns at the fast one against the specification's 0.4 ns, with
+register insertion of 1.325 to 2.066 ns and SRAM clock-pin insertion of 1.128
+to 1.542 ns at the slow corner. The chip is built on run 20's views; the
+partition is not run again, because every change to its views places the
+chip again.

@@ -36,6 +36,9 @@ export CORE_UTILIZATION_TARGET = 52
 export STRIP_WIDTH = 80
 export CHANNEL_MIN = 120
 export BACK_GAP = 7.56
+# east pins above the chip's feedback columns (pins.tcl)
+export EAST_PINS_FROM = 840
+export EAST_PINS_TO = 1180
 # a row that ends on a macro's edge puts its Metal1 rail over the SRAM's own
 # Metal1 there, so the rows beside each macro's long edges are cut
 export ROW_HALO_Y = 0.1
