@@ -10,3 +10,15 @@ source constraints/savaii_eq_func.sdc
 # sign-off times SCAN_EN there. Against RX_CLK, RING_CLK and OUT_LAUNCH it has
 # no meaning, so the flow does not repair those paths.
 set_false_path -from [get_ports SCAN_EN] -to [get_clocks {RX_CLK RING_CLK OUT_LAUNCH}]
+
+# outputs against the forwarded clock, setup
+# The flow loads the slow and the fast corner in one session, and the
+# forwarded clock's latency then mixes them: after the chip's clock tree
+# (run 20) EQ_SOFT read -2.50 ns with both loaded and +2.21 ns with the slow
+# corner alone, and repair at global routing spent its rounds on it. Once the
+# tree is built the flow therefore leaves these setup paths alone; sign-off,
+# and make timing-savaii_eq, time them one corner at a time. Their hold checks
+# stay.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_false_path -setup -to [get_ports {EQ_SOFT[*] OUT_VALID SEG_SYNC FIELD_SYNC}]
+}

@@ -135,3 +135,102 @@ script, on run 16's netlist and views). The fence then held 93.8% of its
 area in cells, and the global route ended with 2,288 overflowed edges, 1,399
 over FB0 and 917 over FB1 and FB2. The run was stopped at global routing and
 the change was not taken.
+
+Run 20: partition pins above the columns
+----------------------------------------
+
+Run 20 placed the chip around partition run 20, whose east pins lie at chip
+y 1,471 to 1,649 um, above FB0 (631 to 1,415 um), with a second box in the
+equalizer's fence that left out the strip between the partition and FB0
+(``make NUM_CORES=8 final-savaii_eq``). The global route ended with 1,989
+overflowed edges, 1,301 at zero capacity, again over FB0 (x 1,400 to
+1,500 um, y 700 to 1,400 um) and over FB1 and FB2 (x 1,800 to 1,900 um).
+After global placement the strip beside FB0 held 1,251 cells, 84 of them the
+equalizer's registers, so the placer had kept the fence's cells in the
+bounding box of its two boxes, not in the boxes. The rest were the register
+ring, the receive unit's detector and combinational cells.
+
+Its timing after the clock tree, read one corner a session (``make
+timing-savaii_eq REPORT_STAGE=4_cts``), differed from the flow's own with
+both corners loaded:
+
+.. table:: Run 20 after the clock tree
+
+   ================================= ===================== =====================
+   figure                            flow, both corners    one corner a session
+   ================================= ===================== =====================
+   setup, worst                      -2.44 ns at EQ_SOFT   -2.223 ns (core)
+   EQ_SOFT[2] against OUT_CLK, setup (in the worst)        +2.212 ns
+   hold, worst                       -2.898 ns at          +0.037 ns
+                                     ``u_out.eq_soft``
+   ================================= ===================== =====================
+
+The forwarded clock's latency mixes the corners when both are loaded, so the
+output paths and the hold from the core clock into the output registers read
+worse in the flow than they are. The worst core path at the slow corner
+carried a chain of 27 sg13g2_buf_1 rebuffer cells within 40 um, 3.3 ns of
+delay, that placement repair had left (``u_dfe.u_ff.first_slot`` to
+``update_product_i[5]``). Repair at global routing took 11 minutes and ended
+at -2.504 ns setup at EQ_SOFT[2] (549 endpoints) and -1.330 ns hold at
+``u_out.eq_soft[8]``, both on the forwarded clock. The run was stopped in
+antenna repair once run 21 had shown less overflow.
+
+Run 21: no cells beside FB0
+---------------------------
+
+Run 21 puts a placement blockage over the strip between the partition and
+FB0, for FB0's height (flow/savaii_eq/macros.tcl), keeps the fence of one
+box, removes rebuffer chains of three cells or more after the repairs of
+placement and the clock tree (flow/savaii_eq/chains.tcl: 13 and 22 cells),
+and leaves the setup of the outputs against OUT_CLK out of the flow's repair
+once the tree is built (constraints/savaii_eq_flow.sdc). After the tree it
+read -1.959 ns setup (460 endpoints, the register read path from
+``u_ring.u_access.access_addr`` to ``u_dfe.dreg_rdata``, through
+sg13g2_nor2_1 and nand2_1 at 0.9 ns slews) and +0.020 ns hold, one corner a
+session. The global route ended with 251 overflowed edges, 175 at zero
+capacity, against 1,989 in run 20::
+
+    Metal2          429198        113943           26.55%             0 /  0 /  0
+    Metal3          631902        167981           26.58%             1 /  0 / 27
+    Metal4          602576        114709           19.04%             0 /  1 / 10
+    Metal5          717902        111571           15.54%             3 /  0 / 214
+    Total          2381578        508204           21.34%             4 /  1 / 251
+
+What is left lies over FB0 (x 1,400 to 1,500 um, about 120 edges) and over
+FB1 and FB2 (about 90), on FB2's write data and read data, whose pins face
+east, away from the feedback filter's channel.
+
+Repair at global routing (``TNS_END_PERCENT = 10``) took 405 s and ended at
+-0.951 ns setup with global-route parasitics (570 endpoints) and -1.155 ns
+hold at ``u_out.eq_soft[1]``, on the forwarded clock with both corners
+loaded. Antenna repair then inserted 399 diodes for 470 violations, and its
+own route of their nets stopped the stage with GRT-0232 (routing congestion
+too high), since it does not take the overflow that the flow's global routes
+allow. The stage was run again without antenna repair
+(``SKIP_ANTENNA_REPAIR = 1``), so the chip's antennas are left to sign-off's
+check.
+
+Detailed routing of run 21 on that global route left 49,236 violations after
+its first pass (15 minutes on 8 threads), 17,504 of them Metal2 shorts and
+6,835 Metal2 spacing, and 34,708 and 34,227 after the next two iterations, at
+15 minutes each, with the Metal2 shorts unchanged at 17,255. Metal2 carries
+the cells' pin access, and flow/savaii_eq/route.tcl leaves the global router
+70% of it (adjustment 0.30), against 35% in the platform's settings. Two
+global routes of run 21's clock-tree database, without the repairs, tried
+other capacities:
+
+.. table:: Global-route overflow of run 21 by layer adjustment
+
+   ================================ ========= ================ ==============================
+   adjustments Metal2 to Metal5     overflow  at zero capacity worst areas (200 um squares)
+   ================================ ========= ================ ==============================
+   0.30 0.15 0.05 0.05 (route.tcl)  251       175              over FB0, over FB1 and FB2
+   0.50 0.30 0.10 0.10              2,723     1,759            the same, and the south channel
+   0.65 0.50 0.15 0.15 (platform)   12,087    7,913            the whole feedback region
+   ================================ ========= ================ ==============================
+
+The feedback region holds more wiring than its Metal2 can carry at the
+capacity that detailed routing needs, so this pass keeps the global route of
+0.30 and stops detailed routing after its first iteration
+(``DETAILED_ROUTE_END_ITERATION = 1``); the chip's layout is therefore not
+clean, and sign-off's drc and routing checks list what is left.

@@ -30,6 +30,9 @@ Runs
    16   savaii_eq global route     fee2eda   -2.38 ns   -144.4 ns  -1.29 ns   1,539    n/a   52.0%        chip-route
    17   eq_mf     global route     (5)       -1.73 ns   -3.11 ns   n/a        0        n/a   n/a          partition-closure
    18   eq_mf     routed, sign-off fee2eda   -0.252 ns  -0.263 ns  +0.027 ns  0        0     58%          partition-closure
+   20   eq_mf     routed, sign-off ca5f4a1   +0.165 ns  0          +0.044 ns  0        0     57.9%        partition-closure
+   20   savaii_eq global route     (6)       -2.504 ns  n/a        -1.330 ns  1,989    n/a   n/a          chip-route
+   21   savaii_eq global route     (6)       -3.304 ns  -941.9 ns  -0.219 ns  251      n/a   n/a          chip-route
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -45,7 +48,10 @@ Commit 86185e4 without the macro lift of run 12. (5) Working trees after
 commit 86185e4. Run 13's partition configuration differs from commit fee2eda
 only in the rows beside the macros' sides, runs 14 and 15 had the earlier chip
 floorplans of the record and read the trial views of the partition's tree
-stage, and run 16, at fee2eda, read the routed views of run 13.
+stage, and run 16, at fee2eda, read the routed views of run 13. (6) Working
+trees after commit ca5f4a1, on partition run 20's views; run 20's figures are
+the flow's own with both corners loaded, run 21's are read one corner a
+session (``make route-timing-savaii_eq``).
 
 .. table:: Model and bench runs
 

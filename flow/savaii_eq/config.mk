@@ -79,12 +79,19 @@ export POST_CTS_TCL = flow/savaii_eq/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl
 # the overflow left over the feedback columns stops the flow's incremental
 # global routes, so global routing finishes with it and hands it to the
-# detailed router, whose iterations are capped
+# detailed router, whose iterations are capped. With the layer capacities of
+# flow/savaii_eq/route.tcl the router's first pass left 49,236 violations,
+# 17,504 of them Metal2 shorts, and its next two iterations 34,708 and 34,227
+# at 15 minutes each (run 21), so it stops after the first iteration
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 8
-# antenna repair after detailed routing would route the chip once more, so it
-# is left to the repair at global routing
+export DETAILED_ROUTE_END_ITERATION = 1
+# antenna repair after detailed routing would route the chip once more, and
+# antenna repair at global routing routes its diodes' nets without allowing the
+# overflow left over the feedback macros, so it stopped with GRT-0232 (run 21,
+# 399 diodes for 470 violations). The chip is routed without antenna repair,
+# and sign-off's antenna check lists what is left.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR = 1
 
 # finishing
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only

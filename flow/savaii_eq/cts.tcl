@@ -64,5 +64,7 @@ foreach gate [$block getInsts] {
 estimate_parasitics -placement
 
 repair_timing_helper
+source flow/savaii_eq/chains.tcl
+::remove_rebuffer_chains 3
 detailed_placement
 global_connect

@@ -45,6 +45,15 @@ foreach name $fb_names orient {R90 R270 R90} step [list [expr {$fb_width + $dfe_
   set x [snap_up [expr {$x + $step}] $site_width]
 }
 
+# strip west of FB0
+# the placer filled the strip between the partition and FB0 with the register
+# ring, receive and equalizer cells (1,251 cells after global placement in
+# run 20, despite the equalizer's fence), whose nets then crossed FB0, over
+# which no layer has capacity. No cell stands there beside the macro.
+set fb0 [[find_macro *u_fb0.u_mem] getBBox]
+set partition_box [$partition getBBox]
+odb::dbBlockage_create $block [$partition_box xMax] [$fb0 yMin] [$fb0 xMin] [$fb0 yMax]
+
 # process monitor keep-out
 set keep_out [expr {round($::env(KEEP_OUT) * $dbu)}]
 set ux [expr {round($core_x1 * $dbu)}]

@@ -4,3 +4,7 @@
 # again here
 read_sdc $::env(BLOCK_SDC)
 source flow/place.tcl
+
+# chains that the second repair of flow/place.tcl left
+source flow/savaii_eq/chains.tcl
+::remove_rebuffer_chains 3
