@@ -234,3 +234,49 @@ capacity that detailed routing needs, so this pass keeps the global route of
 0.30 and stops detailed routing after its first iteration
 (``DETAILED_ROUTE_END_ITERATION = 1``); the chip's layout is therefore not
 clean, and sign-off's drc and routing checks list what is left.
+
+Run 21: the routed chip and its sign-off
+----------------------------------------
+
+Detailed routing with ``DETAILED_ROUTE_END_ITERATION = 1`` took 32 minutes
+and left 34,708 violations; filling, the seal ring, the kit's metal fill and
+scripts/chip_fill.py followed (``make NUM_CORES=8 final-savaii_eq``, from
+the saved global route). Sign-off (``signoff run signoff/savaii_eq.toml -j 6
+--record --out build/signoff/savaii_eq_full``, 24 minutes) passed 17 checks:
+lock, design, size, placement, grid, structure, bench (15 of 15), parasitics,
+corners, coverage, macros, constrained, sdc, gatesim (20 of 20), power,
+mutants and goals. It failed::
+
+    fail setup/func/slow_1p08V_125C: -7.3218 ns (at least 0), u_ring.u_access.access_addr[2]$_DFFE_PN0P_/Q to u_dfe.dreg_rdata[1]$_DFF_PN0_/D; 1457 of 8803 endpoints miss, by 2591 ns in all
+    fail recovery/func/slow_1p08V_125C: -2.2747 ns (at least 0), u_clkrst.u_core_reset.stage2$_DFF_PN0_/Q to u_dfe.u_ff.shift_use[2]$_DFF_PN0_/RESET_B; 474 of 4061 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.12738 ns (at least 0), u_chest.held_sample[13]$_DFFE_PN0P_/Q to u_chest.u_cap.u_mem/A_DIN[13]; 13 of 4721 endpoints miss
+    fail hold/shift/slow_1p08V_125C: -2.5368 ns (at least 0), RX_D[2] to u_rx.u_fifo.entries[43]$_DFFE_PN0P_/SCD; 24 of 12900 endpoints miss
+    fail nets: 431 nets break an antenna rule
+    fail drop/VDD: 2.4695 % (at most 2), 29.6 mV at u_mf (905.92, 1315.44)
+    fail shorts: 1331 shorts (lvs)
+    fail rule/M2.b: 5278 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+
+and further DRC rules (6,353 markers in 20 rules, most of them Metal2 to
+Metal5 spacing in the feedback region, NWell and pSD rules at the feedback
+macros' bottom edge, and Metal2 to Metal5 fill density in four 800 um
+windows), routing (12,593 shorts), electrical slews and loads, clock-pin slew
+(275.9 ps at five receive registers), port skew in shift mode, equiv and rtl
+(the partition's scan_in pins, and 36 tap-update registers of ``u_dfe.u_ff``
+in rtl), exceptions (OUT_LAUNCH has no path inside its own clock), crossings
+(chains from RX_CLK registers into the partition's scan_in, listed in the
+configuration since and passed in ``--only crossings``) and levels (the
+partition's own verdict). Every miss is a row in signoff/pending.
+
+The project's own checks on the routed chip:
+
+- ``make flat-timing`` (both levels' final netlists and parasitics): func
+  setup -6.128 ns at slow (1,329 endpoints), func hold -0.167 ns at fast
+  (34), shift setup +11.149 ns, shift hold -1.354 ns at fast (59).
+- ``make check-targets-savaii_eq``: utilization 52.1% at the floorplan and
+  59.0% routed, the keep-out empty and blocked, pads on every side in the
+  table's order, macros and channels as planned, signal layers up to Metal5;
+  it fails the CORE_CLK register skew (1.357 ns slow, 0.728 ns fast) and the
+  skew across the levels (2.162 ns slow: chip registers 1.658 to 3.016 ns,
+  partition registers 3.079 to 3.820 ns).
+- ``make scan-shift-routed``: all eight chains shift through the routed
+  netlists (824 to 826 cycles, 256 bits compared each, 0 wrong).

@@ -229,7 +229,10 @@ run 18 is gone. Three checks fail, each a row in signoff/pending::
     fail slew/func/slow_1p08V_125C: 8 pins over; worst u_tap1.u_mem/A_BM[20] 0.6138 ns (at most 0.5952)
     fail slew/func/typ_1p20V_25C: 160.49 ps (at most 150), gen_lane[3].gen_used.u_lane.x_q[9]$_DFF_PN0_/CLK; 6 of 2543 pins over
 
-The slow-corner and the clock-pin slews repeat in shift mode. ``make
+The slow-corner and the clock-pin slews repeat in shift mode. With these
+rows in place, a second full run (``make signoff-eq_mf``, ``--out
+build/signoff/eq_mf_full``) ended SIGNOFF OPEN: 26 checks passed and
+antenna, electrical and clocks were open. ``make
 check-targets-eq_mf`` on run 20 read a register skew of 0.742 ns at the slow
 corner and 0.439 ns at the fast one against the specification's 0.4 ns, with
 register insertion of 1.325 to 2.066 ns and SRAM clock-pin insertion of 1.128

@@ -33,6 +33,7 @@ Runs
    20   eq_mf     routed, sign-off ca5f4a1   +0.165 ns  0          +0.044 ns  0        0     57.9%        partition-closure
    20   savaii_eq global route     (6)       -2.504 ns  n/a        -1.330 ns  1,989    n/a   n/a          chip-route
    21   savaii_eq global route     (6)       -3.304 ns  -941.9 ns  -0.219 ns  251      n/a   n/a          chip-route
+   21   savaii_eq routed, sign-off f4ebaa6   -7.322 ns  -2,591 ns  -0.127 ns  251      6,353 59.0%        chip-route
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -51,7 +52,9 @@ floorplans of the record and read the trial views of the partition's tree
 stage, and run 16, at fee2eda, read the routed views of run 13. (6) Working
 trees after commit ca5f4a1, on partition run 20's views; run 20's figures are
 the flow's own with both corners loaded, run 21's are read one corner a
-session (``make route-timing-savaii_eq``).
+session (``make route-timing-savaii_eq``). Run 21's sign-off row counts the kit
+deck's DRC markers; its detailed routing stopped after the first iteration
+with 34,708 router violations.
 
 .. table:: Model and bench runs
 

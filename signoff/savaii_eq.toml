@@ -146,6 +146,13 @@ scheme = "static"
 from = ["u_mf.reg_rdata[12]", "u_mf.reg_rdata[13]", "u_mf.reg_rdata[14]", "u_mf.reg_rdata[15]"]
 reason = "bits 15:12 of the partition's read data are tied low inside it"
 
+[[crossing]]
+scheme = "other"
+from = ["u_rx.fall_q", "u_rx.pair_ready"]
+to = ["u_mf.scan_in"]
+modes = ["func"]
+reason = "scan chains ordered by placement pass from receive registers into the partition's scan inputs, which reach only its scan flops' SCD; SCAN_EN is held low in this mode, so no data crosses there"
+
 # test mode
 [[crossing]]
 scheme = "other"

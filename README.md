@@ -10,77 +10,94 @@ hardened partition `eq_mf`; the chip level `savaii_eq` holds the receive
 unit, the channel estimator, the equalizer, the output unit, the register ring
 and a 56-pad ring.
 
-![Placed chip](doc/savaii_eq_placed.png)
+![Routed chip](doc/savaii_eq_routed.png)
 
-The chip of run 16 after its clock tree (`make picture` with
-`PICTURE_ODB` set to the chip's 4_cts.odb and `PICTURE_PNG` to
-doc/savaii_eq_placed.png): signal pads blue, supply pads
+The routed chip of run 21 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
-keep-out hatched red.
+keep-out and the placement blockage beside FB0 hatched red.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, the partition `eq_mf`
-is routed to GDS with its views, and its full `signoff run` fails on two
-items (open items below). The chip level is placed around the routed
-partition with its clock tree built, but its routing did not finish in this
-pass: run 16 was still in antenna repair at global routing, with 1,539
-overflowed edges over the feedback macro FB0, when the work was handed in.
-The chip has no GDS and no full `signoff run` yet.
+The design is **not signed off**. The RTL is frozen. Both levels are routed
+to GDS with the flow of commit f4ebaa6 and have had a full `signoff run` in
+both modes at every corner; each miss is a row in signoff/pending.
+
+- The partition `eq_mf` (run 20) ends SIGNOFF OPEN: it meets setup and hold
+  and passes 26 checks, drc, lvs, gatesim, mutants, coverage, grid and ir
+  among them. Open: one net over the
+  antenna ratio, slew at eight TAP1 mask pins, clock-pin slew at six lane
+  registers, and a register skew of 0.742 ns against the specification's
+  0.4 ns.
+- The chip `savaii_eq` (run 21) is routed but not clean: detailed routing was
+  stopped after its first iteration with 34,708 violations, since the
+  feedback region holds more wiring than Metal2 can carry there, and antenna
+  repair could not run on the global route's overflow. Sign-off passes 17
+  checks (bench, gatesim, mutants, coverage, grid, macros, constraints, sdc,
+  power among them) and fails setup by 7.32 ns at slow, hold, DRC, LVS,
+  antennas, IR, slews and clock skew (open items below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf -0.252 ns in sign-off (2 of 3,036 endpoints); chip -2.38 ns after repair at global routing | eq_mf 18 (signoff), chip 16 |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.027 ns in sign-off; chip -1.29 ns at global routing | eq_mf 18 (signoff), chip 16 |
-| shift mode, 50 ns | setup and hold met | eq_mf met at every corner in sign-off | eq_mf 18 (signoff) |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | +1.43 to +1.57 ns slack at slow | eq_mf 13 (scripts/sram_read_slack.tcl) |
-| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, eq_mf 18 |
-| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench, eq_mf 18 |
-| bench runs | all pass | 13 of 13 items | signoff bench, eq_mf 18 |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage, eq_mf 18; in CI at both levels |
-| gate-level simulation from random and all-ones starts | passes | 20 of 20 items on the routed partition | eq_mf 18 (signoff gatesim) |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.165 ns; chip -7.322 ns (1,457 of 8,803 endpoints), -1.171 ns at typical | eq_mf 20, chip 21 (signoff) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.044 ns; chip -0.127 ns (13 endpoints, held_sample into CAP) | eq_mf 20, chip 21 (signoff) |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip hold -2.537 ns at slow from RX_D into the chains' SCD (24 endpoints) | eq_mf 20, chip 21 (signoff) |
+| reset recovery | met | chip -2.275 ns at slow (474 endpoints) | chip 21 (signoff) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | +1.43 to +1.57 ns slack at slow in the partition; not measured at the chip | eq_mf 13 (scripts/sram_read_slack.tcl) |
+| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, chip 21 |
+| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench, chip 21 |
+| bench runs | all pass | 15 of 15 items (chip), 13 of 13 (eq_mf) | signoff bench, chip 21 and eq_mf 20 |
+| coverage | 90% of lines and branches | passed at both levels | signoff coverage, runs 20 and 21; in CI at both levels |
+| gate-level simulation from random and all-ones starts | passes | 20 of 20 items at each level | signoff gatesim, eq_mf 20 and chip 21 |
 | four-state reset simulation | no control output unknown after reset | passes; EQ_SOFT is unknown in the 54 symbols checked, not judged | `make reset-sim` |
-| mutants | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, eq_mf 18 and CI (runs/mutants.rst) |
+| mutants | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, eq_mf 20 and chip 21 (runs/mutants.rst) |
 | size | about 31,000 cells planned | 28,097 (eq_mf) and 36,542 (chip) synthesized, with ABC buffers | RTL freeze (below) |
-| utilization | 52% start | eq_mf 52.5% at floorplan and 58.0% routed; chip 52.0% at floorplan | eq_mf 13 (`make check-targets-eq_mf`), chip 16 floorplan log |
-| die and core | core from 52%, die from the ring stack | die 2,390 um square, core 1,688.64 x 1,689.66 um | chip 16 floorplan |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.780 ns slow, 0.463 ns fast (miss) | eq_mf 13 (`make check-targets-eq_mf`) |
-| clock-pin slew at typical | at most 150 ps | eq_mf 160.8 ps at 12 pins (miss) | eq_mf 18 (signoff clocks) |
-| static IR drop | 2% chip, 1% partition | eq_mf passes its 1% | eq_mf 18 (signoff ir); chip not run |
-| DRC, LVS, antennas, routing | clean | eq_mf: DRC, LVS, antenna and routing pass; chip not routed | eq_mf 18 (signoff) |
-| equivalence, crossings, structure, constraints | pass | eq_mf passes all | eq_mf 18 (signoff) |
-| flat timing across the levels | met | not run, the chip is not routed | |
-| scan shift through every chain, routed | passes | not run on routed netlists, the chip is not routed; passed on the placed chip | runs/scan.rst |
+| utilization | 52% start | eq_mf 52.5% at floorplan, 57.9% routed; chip 52.1% at floorplan, 59.0% routed | `make check-targets`, eq_mf 20 and chip 21 |
+| die and core | core from 52%, die from the ring stack | die 2,390 um square, core 1,688.64 x 1,689.66 um | chip 21 floorplan |
+| keep-out, pads, layers | keep-out empty, pad sides and order, signal layers up to Metal5 | all pass | `make check-targets-savaii_eq`, chip 21 |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.742 ns slow, 0.439 ns fast; chip 1.357 ns slow, 0.728 ns fast; across the levels 2.162 ns slow (miss) | `make check-targets`, eq_mf 20 and chip 21 |
+| clock-pin slew at typical | at most 150 ps | eq_mf 160.5 ps at 6 pins; chip 275.9 ps at 5 pins (miss) | signoff clocks, eq_mf 20 and chip 21 |
+| static IR drop | 2% chip, 1% partition | eq_mf passes its 1%; chip 2.47% at the partition (miss) | signoff ir, eq_mf 20 and chip 21 |
+| DRC, LVS, antennas, routing | clean | eq_mf DRC, LVS and routing clean, 1 antenna net; chip 6,353 DRC markers in 20 rules, 1,331 LVS shorts, 431 antenna nets, 12,593 router shorts | signoff, eq_mf 20 and chip 21 |
+| equivalence, crossings, structure, constraints | pass | eq_mf passes all; chip: equiv and rtl miss on the partition's scan_in pins and 36 tap-update registers, crossings pass with the scan entry added after run 21 | signoff, eq_mf 20 and chip 21 |
+| flat timing across the levels | met | func: setup -6.128 ns at slow (1,329 endpoints), hold -0.167 ns at fast; shift: setup +11.149 ns, hold -1.354 ns at fast | `make flat-timing`, eq_mf 20 and chip 21 |
+| scan shift through every chain, routed | passes | all eight chains, 824 to 826 shift cycles, 0 wrong bits | `make scan-shift-routed`, eq_mf 20 and chip 21 |
 
-Partition figures are from runs 13 and 18 of the partition and chip figures
-from run 16 (runs/runs.rst). Runs 18 and 16 have the configuration of commit
-fee2eda, but run 16 was placed around the partition of run 13, which differs
-from run 18 only in the rows beside the macros' sides. The outline is the
-same, and the pin placer moved pins by up to 83 um, so `make` places the chip
-again on run 18's views. The picture is of the chip's clock-tree stage in run 16.
+Figures are from partition run 20 and chip run 21 (runs/runs.rst), both with
+the flow of commit f4ebaa6 (the partition's configuration is that of commit
+ca5f4a1), sign-off with `signoff run ... --record`. The partition ran with
+`make NUM_CORES=8`; the chip with `NUM_CORES=6` up to its clock tree and
+`NUM_CORES=8` from global routing on.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- The chip is not routed. Its global route overflows over FB0 (1,539 edges
-  in run 16), because the feedback filter's logic and the partition's
-  east-side nets cross the rotated macro, over which no routing layer has
-  capacity. Repair at global routing took 47 minutes and left -2.38 ns setup
-  and -1.29 ns hold. A floorplan in which no macro stands between the
-  partition's east pins and the equalizer is needed (runs/chip-route.rst).
-- The chip's output registers miss their timing against the forwarded
-  OUT_CLK (-2.38 ns setup at EQ_SOFT) and hold from the core clock into them
-  (-1.29 ns). The OUT_CLK and launch clock latencies are not balanced by hand
-  yet.
-- eq_mf: -0.252 ns setup on the delay-row enable, whose placement buffer tree
-  is built of sg13g2_buf_1, and 160.8 ps clock-pin slew behind the row clock
-  gate. The core clock's register skew in the partition (0.780 ns at slow) is
-  over the specification's 0.4 ns.
-- Flat timing, the routed scan shift simulation and the chip's target checks
-  have not run, because they need the routed chip.
+- The chip's routing is not finished. Its feedback region (FB0 to FB2 and the
+  equalizer around them) needs more Metal2 than pin access leaves: global
+  routing at the capacities that the detailed router needs overflows by 2,723
+  to 12,087 edges, and at the capacities used (70% of Metal2) detailed
+  routing keeps 17,000 Metal2 shorts (runs/chip-route.rst). FB2's pins face
+  away from the feedback filter's channel. A floorplan with more room for the
+  equalizer, or a different arrangement of the feedback macros, is the next
+  step.
+- Antenna repair at global routing stops on that overflow (GRT-0232), so the
+  chip was routed without it: 431 nets break the ratio.
+- Chip setup: the register read path from the ring's access address to the
+  DFE's read data (-7.32 ns) and the feedforward tap update's multiply (-3.30
+  ns at global routing) miss; the first runs long wires through the overflow,
+  the second is a long path in the RTL. Reset recovery into the DFE misses by
+  2.27 ns.
+- Clock trees: the chip's CORE_CLK registers arrive 1.66 to 3.02 ns and the
+  partition's 3.08 to 3.82 ns at slow, so the chip's tree is not balanced
+  against the partition's insertion; skew is over the 0.4 ns target at both
+  levels.
+- Shift-mode hold from RX_D into the chains' heads (-2.54 ns) and the
+  partition's 2.47% IR drop at the chip are open.
+- sign-off's rtl check reports 36 tap-update registers of `u_dfe.u_ff` whose
+  next state differs from the RTL, and equiv and rtl report the partition's
+  scan_in pins; neither has been examined yet. The chip's gate-level
+  simulations pass.
 - The four-state reset simulation shows EQ_SOFT unknown while OUT_VALID is
-  high in every symbol that it checks, which it does not judge. The gate-level
-  simulations from random and all-ones starts of the routed partition pass.
+  high in every symbol that it checks, which it does not judge.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 - The feedback taps keep their values across a tap swap; the tap-swap figure
   meets its limit, and the residual effect is described in the specification.
@@ -152,6 +169,7 @@ and on the chip's synthesized netlist, and the four-state reset simulation.
 | `make reset-sim` | four-state reset simulation of the chip's RTL |
 | `make picture` | the layout picture |
 
-`make NUM_CORES=6` was used for every run in runs/. A stage reruns when the
+`make NUM_CORES=6` was used for the runs in runs/ up to run 19; runs 20 and 21
+note their thread counts above. A stage reruns when the
 content of its inputs changes. build/ is a link to a folder outside the
 checkout and is not committed.
