@@ -87,3 +87,24 @@ check-targets:
 	$(MAKE) --no-print-directory check-targets-eq_mf || status=1; \
 	$(MAKE) --no-print-directory check-targets-savaii_eq || status=1; \
 	exit $$status
+
+# SRAM read paths at the slow corner, on a sign-off run's layout and parasitics
+SRAM_SIGNOFF_eq_mf ?= build/signoff/eq_mf_full
+SRAM_SIGNOFF_savaii_eq ?= build/signoff/savaii_eq_full
+SRAM_SDC_eq_mf ?= constraints/eq_mf_func.sdc
+SRAM_SDC_savaii_eq ?= constraints/savaii_eq_func.sdc
+.PHONY: sram-read-slack-eq_mf sram-read-slack-savaii_eq
+sram-read-slack-eq_mf sram-read-slack-savaii_eq: sram-read-slack-%:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; SRAM_LEVEL=$* SIGNOFF_OUT=$(SRAM_SIGNOFF_$*) SRAM_SDC=$(SRAM_SDC_$*) EQ_MF_VIEWS=$(MF_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/sram_read_slack.tcl \
+	  2>&1 | tee $(CHECKS)/sram_read_slack_$*.log
+
+# next state of the feedforward tap update against the rtl, on the chip's
+# synthesized netlist
+.PHONY: equiv-dfe-update
+equiv-dfe-update:
+	@mkdir -p $(CHECKS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(CHECKS)/equiv_dfe_update.v
+	EQUIV_NETLIST=$(CHECKS)/equiv_dfe_update.v FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  timeout $(CHECK_TIMEOUT) yosys -q -l $(CHECKS)/equiv_dfe_update.log -c scripts/equiv_dfe_update.tcl
