@@ -60,6 +60,18 @@ $(TOP)/route.key: $(TOP)/grt.done FORCE
 	$(call key,$(TOP)/grt.key,savaii_eq,routing)
 $(TOP)/route.done: $(TOP)/route.key
 	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
+	@touch $@
+
+# the chip's repair, one corner a session as for the partition, so that the
+# forwarded clock's latency is that of the corner repaired
+$(TOP)/eco.key: $(TOP)/route.done FORCE
+	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_repair.tcl,savaii_eq,finishing)
+$(TOP)/eco.done: $(TOP)/eco.key
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_setup
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_hold
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold
 	@touch $@
 
 # the seal ring is drawn for the die that the floorplan chose, and fill goes
@@ -70,8 +82,8 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 TOP_OBJECTS = $(TOP)/objects/ihp-sg13g2/savaii_eq/base
 TOP_LOGS = $(TOP)/logs/ihp-sg13g2/savaii_eq/base
-$(TOP)/final.key: $(TOP)/route.done FORCE
-	$(call key,$(TOP)/route.key scripts/chip_fill.py,savaii_eq,finishing)
+$(TOP)/final.key: $(TOP)/eco.done FORCE
+	$(call key,$(TOP)/eco.key scripts/chip_fill.py,savaii_eq,finishing)
 $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(TOP_RESULTS)/6_final.def); \

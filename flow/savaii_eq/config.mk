@@ -48,6 +48,9 @@ export SOUTH_CHANNEL = 160
 export CLOCK_GAP = 60
 export PARTITION_CHANNEL = 60
 export DFE_CHANNEL_MIN = 120
+# FB2's pins face the output strip, and its nets run along it to the ends of
+# the feedback columns; the rest of the east region goes to the DFE channel
+export OUTPUT_STRIP = 64
 export BACK_GAP = 7.68
 
 # placement
@@ -71,6 +74,10 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
+# left to choose, the tree builder took sg13g2_buf_16 for 1,287 of its 1,347
+# buffers, 58,378 um2, which raised the equalizer's densest 100 um bins from
+# 84% to 102% (run 22)
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/savaii_eq/cts.tcl
@@ -79,21 +86,21 @@ export POST_CTS_TCL = flow/savaii_eq/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl
 # the overflow left over the feedback columns stops the flow's incremental
 # global routes, so global routing finishes with it and hands it to the
-# detailed router, whose iterations are capped. With the layer capacities of
-# flow/savaii_eq/route.tcl the router's first pass left 49,236 violations,
-# 17,504 of them Metal2 shorts, and its next two iterations 34,708 and 34,227
-# at 15 minutes each (run 21), so it stops after the first iteration
+# detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 1
-# antenna repair after detailed routing would route the chip once more, and
-# antenna repair at global routing routes its diodes' nets without allowing the
-# overflow left over the feedback macros, so it stopped with GRT-0232 (run 21,
-# 399 diodes for 470 violations). The chip is routed without antenna repair,
-# and sign-off's antenna check lists what is left.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 30
+# antenna repair at global routing routes its diodes' nets without allowing
+# the overflow, so it stopped with GRT-0232 (run 21, 399 diodes for 470
+# violations); the diodes go in after detailed routing instead, which then
+# routes once more
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # finishing
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.05
+export ECO_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.10 Metal5 0.10
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only
 # plain fill goes in after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

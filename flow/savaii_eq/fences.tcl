@@ -4,7 +4,7 @@
 # filter and the correlator over both, so that their nets overflowed the south
 # channel and were routed through the pad ring. The equalizer's registers and
 # their cones therefore stay between the partition and FB2 above the south
-# channel, and the channel estimator's in the south band up to EST.
+# channel, and the channel estimator's in the south band.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set partition [[find_instance_of eq_mf] getBBox]
@@ -73,10 +73,15 @@ set estimator [lmap inst [cone $estimator] {
   set inst
 }]
 
-# the placer keeps other cells out of both fences, so the west strip, the
-# output strip east of FB2 and the south band east of EST stay free for them
+# The equalizer's region ends at FB2, whose far side only Metal5 crosses: with
+# the strip beyond it in the region, the placer split the feedback taps
+# between both sides of FB1 and FB2, and the global route overflowed by 3,912
+# edges over the pair and out through the pad ring (run 22, first placement).
+# The estimator's region runs to the core's east edge. Each placement blockage
+# counts in full as fixed area in every region (GPL-0017), so that the placer
+# saw the estimator's region of run 21 81.8% full where its cells take 48% of
+# the free area.
 set east [expr {[$partition xMax] + [ord::microns_to_dbu $::env(PARTITION_CHANNEL)] / 2}]
 set fb2 [[find_macro *u_fb2.u_mem] getBBox]
-set est [[find_macro *u_est.u_mem] getBBox]
 fence equalizer [list [list $east [$partition yMin] [$fb2 xMax] [$core yMax]]] $equalizer
-fence estimator [list [list [$core xMin] [$core yMin] [$est xMax] [$partition yMin]]] $estimator
+fence estimator [list [list [$core xMin] [$core yMin] [$core xMax] [$partition yMin]]] $estimator

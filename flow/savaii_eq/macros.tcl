@@ -33,8 +33,8 @@ set fb_names {u_fb0 u_fb1 u_fb2}
 lassign [macro_size [find_macro *u_fb0.u_mem]] fb_length fb_width
 set east_x [expr {$partition_x + $partition_width + $::env(PARTITION_CHANNEL)}]
 set free [expr {$core_x1 - $east_x - 3 * $fb_width - $::env(BACK_GAP)}]
-set dfe_channel [snap_down [expr {max($::env(DFE_CHANNEL_MIN), 2.0 * $free / 3.0)}] $site_width]
-if {$free - $dfe_channel < 0} {
+set dfe_channel [snap_down [expr {$free - $::env(OUTPUT_STRIP)}] $site_width]
+if {$dfe_channel < $::env(DFE_CHANNEL_MIN)} {
   error "the east region is too narrow for the feedback macros and the DFE channel"
 }
 set fb_y $partition_y

@@ -8,3 +8,5 @@ source flow/place.tcl
 # chains that the second repair of flow/place.tcl left
 source flow/savaii_eq/chains.tcl
 ::remove_rebuffer_chains 3
+
+source flow/savaii_eq/ties.tcl

@@ -159,11 +159,13 @@ proc ::global_route {args} {
 # layer capacity
 # every route around the partition and the macro columns runs in channels, so
 # the global router gets more of Metal2 to Metal5 than the floorplan's settings
-# leave it
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+# leave it. At 70% of Metal2 the detailed router of run 21 kept 17,000 Metal2
+# shorts; on run 22's clock-tree database 60% overflowed by 58 edges, 55% by
+# 124 and 50% by 256, all over the feedback columns.
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
 
 global_connect
 detailed_placement
