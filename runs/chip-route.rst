@@ -280,3 +280,146 @@ The project's own checks on the routed chip:
   partition registers 3.079 to 3.820 ns).
 - ``make scan-shift-routed``: all eight chains shift through the routed
   netlists (824 to 826 cycles, 256 bits compared each, 0 wrong).
+
+Run 22: room for the equalizer
+------------------------------
+
+Run 21's detailed-routing violations lay where its placement was densest.
+Binned in 100 um squares, the legalized cells filled 90 to 105% of the area
+north of the feedback columns (x 1,500 to 1,900 um, y 1,400 to 2,000 um), and
+8,439 of the 18,469 markers in the router's report lay in those squares.
+The global placer's log showed why the regions were that full::
+
+    [INFO GPL-0014] Region name: equalizer.
+    [INFO GPL-0017] Fixed instances area:       263354.717 um^2
+    [INFO GPL-0019] Utilization:                    74.956 %
+    [INFO GPL-0014] Region name: estimator.
+    [INFO GPL-0017] Fixed instances area:       255835.843 um^2
+    [INFO GPL-0019] Utilization:                    81.787 %
+
+Every placement blockage (the keep-out and the strip beside FB0, 110,300
+um2) is counted in full as fixed area in every region, so the estimator's
+region, whose cells take 48% of its free area, was taken as 82% full. In run
+22's logs the placer raises a region's target density to that figure when it
+exceeds ``PLACE_DENSITY`` (GPL-0302). The placer had also left the tie cells
+of the feedback macros' BIST, delay and mask inputs wherever their group
+pulled them. In run 22's first placement FB2's 146 ties stood west of FB1, so
+their nets crossed both columns (146 of the 200 wires with a pin on each side
+of FB1 and FB2), and FB0's stood 300 um away across the DFE channel. Run 21's
+clock tree was built from sg13g2_buf_16 (1,143 buffers, 51,846 um2), and in
+run 22 the same choice (1,287 buffers, 58,378 um2) raised the densest squares
+from 84% after placement to 102%.
+
+Four placements of run 22 were tried up to global routing:
+
+.. table:: Run 22 placements
+
+   ===== =============================================================== ===========================================
+   try   change                                                          result
+   ===== =============================================================== ===========================================
+   a     both regions run to the core's east edge                        3,912 overflowed edges over FB1 and FB2
+                                                                         and in the east pad ring: the feedback taps
+                                                                         stood on both sides of the pair
+   b     a, with a blockage over the strip east of FB2                   GPL-0301: the estimator's region counted
+                                                                         117% full with the new blockage
+   c     equalizer's region to FB2 again, estimator's to the core's      58 edges at the capacities of d, 1,140 at
+         edge, DFE channel 324 um (output strip 64 um, was 129)          50% of Metal2 (run 21: 2,723)
+   d     c, with every tie cell of a macro placed at its pin             no overflow at 70% of Metal2, 58 at 60%,
+         (flow/savaii_eq/ties.tcl, 690 cells)                            124 at 55%, 256 at 50%
+   ===== =============================================================== ===========================================
+
+Run 22 goes on from d with the tree built from sg13g2_buf_4 and
+sg13g2_buf_8 (``CTS_BUF_LIST``), which took 1,336 sg13g2_buf_8 (31,512 um2),
+and global routing at 60% of Metal2, 80% of Metal3 and 90% of Metal4 and
+Metal5 (flow/savaii_eq/route.tcl). Antenna repair moves from global routing
+to after detailed routing, and the routed chip gets the partition's repair
+stage, setup at slow and hold at fast in sessions of one corner each
+(mk/route.mk).
+
+The global route of run 22 ended with 83 overflowed edges (Metal5 63,
+Metal3 19, Metal4 1), against 251 in run 21 at more generous capacities::
+
+    Metal2          383606        101354           26.42%             0 /  0 /  0
+    Metal3          587733        166823           28.38%             1 /  0 / 19
+    Metal4          559237         83774           14.98%             0 /  1 /  1
+    Metal5          672998         99487           14.78%             3 /  0 / 63
+    Total          2203574        451438           20.49%             4 /  1 / 83
+
+Detailed routing then converged in six iterations (8 threads, 22 minutes for
+the stage):
+
+.. table:: Detailed-routing violations by iteration
+
+   ========= ========= =======
+   iteration run 21    run 22
+   ========= ========= =======
+   0         49,236    20,780
+   1         34,708    9,261
+   2         34,227    8,844
+   3         (stopped) 306
+   4                   12
+   5                   0
+   ========= ========= =======
+
+Antenna repair after detailed routing found 317 violations and inserted 448
+diodes, the router cleared the changes again to 0 violations, and 20 nets
+were still over the ratio (``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``). The
+repair stage on the routed database read -1.950 ns setup at slow (466
+endpoints) with extracted parasitics. Upsizing brought the total from -129.5
+ns to -3.9 ns (176 endpoints) but left the worst path, into FB2's write data
+(``u_dfe.u_fb.u_fb2.u_mem/A_DIN[48]``), unchanged. Hold at fast read -0.043
+ns at one endpoint and took 8 hold buffers. Both repairs were routed again
+to 0 violations, with 25 nets over the antenna ratio.
+
+Run 22: the routed chip and its sign-off
+----------------------------------------
+
+Sign-off (``signoff run signoff/savaii_eq.toml -j 8 --record --out
+build/signoff/savaii_eq_r22``, 24 minutes) passed 18 checks, among them
+routing (no router markers left), crossings, grid, macros, gatesim (20 of
+20), bench (15 of 15), coverage, mutants and power, and every functional
+hold check::
+
+    fail setup/func/slow_1p08V_125C: -2.7585 ns (at least 0), u_dfe.u_fb.ring_slot[1]$_DFF_PN0_/Q to u_dfe.u_fb.u_fb2.u_mem/A_DIN[48]; 283 of 8807 endpoints miss, by 52.23 ns in all
+    fail recovery/func/slow_1p08V_125C: -0.071398 ns (at least 0), u_clkrst.u_core_reset.stage2$_DFF_PN0_/Q to u_dfe.u_fb.row_data[163]$_DFF_PN0_/RESET_B; 16 of 4061 endpoints miss
+    fail hold/shift/slow_1p08V_125C: -2.4809 ns (at least 0), RX_D[2] to u_rx.rise_i[2]$_DFF_PN0_/D; 83 of 12897 endpoints miss
+    fail macro/RM_IHPSG13_1P_64x64_c2_bm_bist: 78 faults at the macro's edge: a wire touches its inner Metal1 at (1921.69, 631.40), ...
+    fail drop/VSS: 2.453 % (at most 2), 29.4 mV at clkbuf_7_97_0_core_clk_regs (904.757, 1999.92)
+
+.. table:: Chip sign-off, run 21 against run 22
+
+   ============================= ======================= ===========================
+   figure                        run 21                  run 22
+   ============================= ======================= ===========================
+   setup, slow                   -7.322 ns (1,457)       -2.759 ns (283)
+   recovery, slow                -2.275 ns (474)         -0.071 ns (16)
+   functional hold, fast         -0.127 ns (13)          met
+   shift hold, slow              -2.537 ns (24)          -2.481 ns (83)
+   DRC markers                   6,353 in 20 rules       137 in 11 rules
+   LVS                           1,331 shorts, 78 faults 78 faults at the macro edge
+   antenna nets                  431                     25
+   router shorts                 12,593                  0
+   IR drop                       2.47%                   2.45% (VSS), 2.34% (VDD)
+   clock-pin slew, typical       275.9 ps (5 pins)       260.7 ps (2 pins)
+   slew misses, slow             381 pins                145 pins
+   ============================= ======================= ===========================
+
+The worst setup paths end at FB2's write data. Their drivers (o21ai_1, which
+has no larger size in the kit) stand in the DFE channel and drive the wire
+around the feedback columns to the pin edge that faces the output strip, 0.47
+pF for ``u_dfe.u_fb.mem_din[176]`` from (1,701, 885) um to a wire buffer at
+(1,991, 1,198) um, and the repair stage upsizes only. The DRC markers left
+are the metal fill windows and global densities (M2.j, M2Fil.h to M5Fil.h,
+GFil.g, 28 markers) and the wells and contacts along the feedback macros'
+south edge (NW.d, NW.b1, pSD.c, Cnt.c and M1.c1, 110 markers), where, as
+for the 78 LVS faults, the rows end right at the macros.
+
+The project's own checks on run 22: ``make flat-timing`` gives func setup
+-1.925 ns at slow (61 endpoints, the same write data), func hold +0.008 ns
+at fast, shift setup +11.438 ns and shift hold -1.142 ns at fast, and fails
+45 drivers into FB2's write-data wire buffers whose loads the flow's SPEF
+leaves out; ``make check-targets-savaii_eq`` passes utilization (52.1% at
+the floorplan, 58.0% routed), keep-out, pads, macros and layers and fails
+the CORE_CLK skew (1.394 ns slow, 0.666 ns fast; across the levels 1.979
+ns); ``make scan-shift-routed`` shifts all eight chains with 0 wrong bits;
+``make sram-read-slack-savaii_eq`` gives +0.647 ns (FB2) to +1.683 ns.

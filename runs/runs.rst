@@ -34,6 +34,11 @@ Runs
    20   savaii_eq global route     (6)       -2.504 ns  n/a        -1.330 ns  1,989    n/a   n/a          chip-route
    21   savaii_eq global route     (6)       -3.304 ns  -941.9 ns  -0.219 ns  251      n/a   n/a          chip-route
    21   savaii_eq routed, sign-off f4ebaa6   -7.322 ns  -2,591 ns  -0.127 ns  251      6,353 59.0%        chip-route
+   22a  savaii_eq global route     (7)       n/a        n/a        n/a        3,912    n/a   n/a          chip-route
+   22b  savaii_eq global placement (7)       n/a        n/a        n/a        n/a      n/a   n/a          chip-route
+   22d  savaii_eq clock tree       (7)       -1.518 ns  -112.9 ns  +0.048 ns  58 (8)   n/a   n/a          chip-route
+   22   savaii_eq global route     db8b2fa   -0.430 ns  n/a        -1.236 ns  83       n/a   n/a          chip-route
+   22   savaii_eq routed, sign-off db8b2fa   -2.759 ns  -52.23 ns  -1.061 ns  83       137   58.0%        chip-route
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -54,7 +59,13 @@ trees after commit ca5f4a1, on partition run 20's views; run 20's figures are
 the flow's own with both corners loaded, run 21's are read one corner a
 session (``make route-timing-savaii_eq``). Run 21's sign-off row counts the kit
 deck's DRC markers; its detailed routing stopped after the first iteration
-with 34,708 router violations.
+with 34,708 router violations. (7) Working trees between commits e1ef32f and
+db8b2fa: 22a and 22b are placements that were not taken, 22d the clock tree
+of the last placement with sg13g2_buf_16 in the tree, read one corner a
+session. (8) Global routes of that database alone, at the capacities that
+run 22 then used. Run 22's hold figure is shift mode's at fast, from RX_D;
+functional hold is met at every corner. Run 22 used ``make NUM_CORES=8``
+throughout.
 
 .. table:: Model and bench runs
 

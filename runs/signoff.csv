@@ -15,16 +15,16 @@ eq_mf,timed_endpoints,16344
 eq_mf,wire_length_um,2.17394e+06
 savaii_eq,bench_mse_step_db,0.799
 savaii_eq,bench_msym_per_s,11.4
-savaii_eq,cell_area_um2,612387
+savaii_eq,cell_area_um2,586044
 savaii_eq,core_area_um2,2.85323e+06
 savaii_eq,die_area_um2,5.7121e+06
-savaii_eq,excepted_endpoints,16652
+savaii_eq,excepted_endpoints,16684
 savaii_eq,exceptions,17
-savaii_eq,hold_slack_ns,-2.53683
+savaii_eq,hold_slack_ns,-2.4809
 savaii_eq,max_delays_ns,200.909
 savaii_eq,period_ns,7.2727
-savaii_eq,power_mw,143.736
-savaii_eq,setup_slack_ns,-7.32182
+savaii_eq,power_mw,134.276
+savaii_eq,setup_slack_ns,-2.75851
 savaii_eq,synth_cells,36516
-savaii_eq,timed_endpoints,29862
-savaii_eq,wire_length_um,4.07832e+06
+savaii_eq,timed_endpoints,29876
+savaii_eq,wire_length_um,3.29217e+06

@@ -12,7 +12,7 @@ and a 56-pad ring.
 
 ![Routed chip](doc/savaii_eq_routed.png)
 
-The routed chip of run 21 (`make picture`): signal pads blue, supply pads
+The routed chip of run 22 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red.
@@ -20,82 +20,76 @@ keep-out and the placement blockage beside FB0 hatched red.
 ## Status
 
 The design is **not signed off**. The RTL is frozen. Both levels are routed
-to GDS with the flow of commit f4ebaa6 and have had a full `signoff run` in
-both modes at every corner; each miss is a row in signoff/pending.
+to GDS and have had a full `signoff run` in both modes at every corner; each
+miss is a row in signoff/pending.
 
-- The partition `eq_mf` (run 20) ends SIGNOFF OPEN: it meets setup and hold
+- The partition `eq_mf` (run 20, flow of commit f4ebaa6 with the
+  configuration of commit ca5f4a1) ends SIGNOFF OPEN: it meets setup and hold
   and passes 26 checks, drc, lvs, gatesim, mutants, coverage, grid and ir
-  among them. Open: one net over the
-  antenna ratio, slew at eight TAP1 mask pins, clock-pin slew at six lane
-  registers, and a register skew of 0.742 ns against the specification's
-  0.4 ns.
-- The chip `savaii_eq` (run 21) is routed but not clean: detailed routing was
-  stopped after its first iteration with 34,708 violations, since the
-  feedback region holds more wiring than Metal2 can carry there, and antenna
-  repair could not run on the global route's overflow. Sign-off passes 17
-  checks (bench, gatesim, mutants, coverage, grid, macros, constraints, sdc,
-  power among them) and fails setup by 7.32 ns at slow, hold, DRC, LVS,
-  antennas, IR, slews and clock skew (open items below).
+  among them. Open: one net over the antenna ratio, slew at eight TAP1 mask
+  pins, clock-pin slew at six lane registers, and a register skew of 0.742 ns
+  against the specification's 0.4 ns.
+- The chip `savaii_eq` (run 22, flow of commit db8b2fa) is routed with no
+  router violations and no LVS shorts. Sign-off passes 18 checks (bench,
+  gatesim, mutants, coverage, grid, macros, crossings, constraints, sdc,
+  power among them) and fails setup by 2.76 ns at slow on FB2's write data,
+  recovery by 0.07 ns, shift-mode hold on RX_D, 137 DRC markers (metal fill
+  density and the wells at the feedback macros' south edge), 78 LVS faults at
+  the same edge, 25 antenna nets, IR drop (2.45% against 2%), slews and loads,
+  and clock-pin slew (open items below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.165 ns; chip -7.322 ns (1,457 of 8,803 endpoints), -1.171 ns at typical | eq_mf 20, chip 21 (signoff) |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.044 ns; chip -0.127 ns (13 endpoints, held_sample into CAP) | eq_mf 20, chip 21 (signoff) |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip hold -2.537 ns at slow from RX_D into the chains' SCD (24 endpoints) | eq_mf 20, chip 21 (signoff) |
-| reset recovery | met | chip -2.275 ns at slow (474 endpoints) | chip 21 (signoff) |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | +1.43 to +1.57 ns slack at slow in the partition; not measured at the chip | eq_mf 13 (scripts/sram_read_slack.tcl) |
-| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, chip 21 |
-| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench, chip 21 |
-| bench runs | all pass | 15 of 15 items (chip), 13 of 13 (eq_mf) | signoff bench, chip 21 and eq_mf 20 |
-| coverage | 90% of lines and branches | passed at both levels | signoff coverage, runs 20 and 21; in CI at both levels |
-| gate-level simulation from random and all-ones starts | passes | 20 of 20 items at each level | signoff gatesim, eq_mf 20 and chip 21 |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.165 ns; chip -2.759 ns (283 of 8,807 endpoints), met at typical | eq_mf 20, chip 22 (signoff) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.044 ns; chip met at every corner in the functional mode | eq_mf 20, chip 22 (signoff) |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip hold -2.481 ns at slow from RX_D into the receive registers (83 endpoints) | eq_mf 20, chip 22 (signoff) |
+| reset recovery | met | chip -0.071 ns at slow (16 endpoints) | chip 22 (signoff) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | partition +1.169 to +1.432 ns, chip +0.647 (FB2) to +1.683 ns at slow | `make sram-read-slack-eq_mf`, eq_mf 20; `make sram-read-slack-savaii_eq`, chip 22 |
+| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, chip 22 |
+| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench, chip 22 |
+| bench runs | all pass | 15 of 15 items (chip), 13 of 13 (eq_mf) | signoff bench, chip 22 and eq_mf 20 |
+| coverage | 90% of lines and branches | passed at both levels | signoff coverage, runs 20 and 22; in CI at both levels |
+| gate-level simulation from random and all-ones starts | passes | 20 of 20 items at each level | signoff gatesim, eq_mf 20 and chip 22 |
 | four-state reset simulation | no control output unknown after reset | passes; EQ_SOFT is unknown in the 54 symbols checked, not judged | `make reset-sim` |
-| mutants | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, eq_mf 20 and chip 21 (runs/mutants.rst) |
+| mutants | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, eq_mf 20 and chip 22 (runs/mutants.rst) |
 | size | about 31,000 cells planned | 28,097 (eq_mf) and 36,542 (chip) synthesized, with ABC buffers | RTL freeze (below) |
-| utilization | 52% start | eq_mf 52.5% at floorplan, 57.9% routed; chip 52.1% at floorplan, 59.0% routed | `make check-targets`, eq_mf 20 and chip 21 |
-| die and core | core from 52%, die from the ring stack | die 2,390 um square, core 1,688.64 x 1,689.66 um | chip 21 floorplan |
-| keep-out, pads, layers | keep-out empty, pad sides and order, signal layers up to Metal5 | all pass | `make check-targets-savaii_eq`, chip 21 |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.742 ns slow, 0.439 ns fast; chip 1.357 ns slow, 0.728 ns fast; across the levels 2.162 ns slow (miss) | `make check-targets`, eq_mf 20 and chip 21 |
-| clock-pin slew at typical | at most 150 ps | eq_mf 160.5 ps at 6 pins; chip 275.9 ps at 5 pins (miss) | signoff clocks, eq_mf 20 and chip 21 |
-| static IR drop | 2% chip, 1% partition | eq_mf passes its 1%; chip 2.47% at the partition (miss) | signoff ir, eq_mf 20 and chip 21 |
-| DRC, LVS, antennas, routing | clean | eq_mf DRC, LVS and routing clean, 1 antenna net; chip 6,353 DRC markers in 20 rules, 1,331 LVS shorts, 431 antenna nets, 12,593 router shorts | signoff, eq_mf 20 and chip 21 |
-| equivalence, crossings, structure, constraints | pass | eq_mf passes all; chip: equiv and rtl miss on the partition's scan_in pins and 36 tap-update registers, crossings pass with the scan entry added after run 21 | signoff, eq_mf 20 and chip 21 |
-| flat timing across the levels | met | func: setup -6.128 ns at slow (1,329 endpoints), hold -0.167 ns at fast; shift: setup +11.149 ns, hold -1.354 ns at fast | `make flat-timing`, eq_mf 20 and chip 21 |
-| scan shift through every chain, routed | passes | all eight chains, 824 to 826 shift cycles, 0 wrong bits | `make scan-shift-routed`, eq_mf 20 and chip 21 |
+| utilization | 52% start | eq_mf 52.5% at floorplan, 57.9% routed; chip 52.1% at floorplan, 58.0% routed | `make check-targets`, eq_mf 20 and chip 22 |
+| die and core | core from 52%, die from the ring stack | die 2,390 um square, core 1,688.64 x 1,689.66 um | chip 22 floorplan |
+| keep-out, pads, layers | keep-out empty, pad sides and order, signal layers up to Metal5 | all pass | `make check-targets-savaii_eq`, chip 22 |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.742 ns slow, 0.439 ns fast; chip 1.394 ns slow, 0.666 ns fast; across the levels 1.979 ns slow (miss) | `make check-targets`, eq_mf 20 and chip 22 |
+| clock-pin slew at typical | at most 150 ps | eq_mf 160.5 ps at 6 pins; chip 260.7 ps at 2 pins (miss) | signoff clocks, eq_mf 20 and chip 22 |
+| static IR drop | 2% chip, 1% partition | eq_mf passes its 1%; chip 2.45% on VSS and 2.34% on VDD (miss) | signoff ir, eq_mf 20 and chip 22 |
+| DRC, LVS, antennas, routing | clean | eq_mf DRC, LVS and routing clean, 1 antenna net; chip routing clean, 137 DRC markers in 11 rules, LVS without shorts but 78 faults at the feedback macros' edge, 25 antenna nets | signoff, eq_mf 20 and chip 22 |
+| equivalence, crossings, structure, constraints | pass | eq_mf passes all; chip crossings, structure and constraints pass, equiv and rtl miss on the partition's scan_in pins and rtl on 36 tap-update registers, which `make equiv-dfe-update` proves equal (tool rows) | signoff, eq_mf 20 and chip 22 |
+| flat timing across the levels | met | func: setup -1.925 ns at slow (61 endpoints), hold +0.008 ns at fast; shift: setup +11.438 ns, hold -1.142 ns at fast; 45 drivers with loads missing from the flow's SPEF | `make flat-timing`, eq_mf 20 and chip 22 |
+| scan shift through every chain, routed | passes | all eight chains, 824 to 826 shift cycles, 0 wrong bits | `make scan-shift-routed`, eq_mf 20 and chip 22 |
 
-Figures are from partition run 20 and chip run 21 (runs/runs.rst), both with
-the flow of commit f4ebaa6 (the partition's configuration is that of commit
-ca5f4a1), sign-off with `signoff run ... --record`. The partition ran with
-`make NUM_CORES=8`; the chip with `NUM_CORES=6` up to its clock tree and
-`NUM_CORES=8` from global routing on.
+Figures are from partition run 20 and chip run 22 (runs/runs.rst), sign-off
+with `signoff run ... --record`. The partition ran with `make NUM_CORES=8`,
+and so did the chip.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- The chip's routing is not finished. Its feedback region (FB0 to FB2 and the
-  equalizer around them) needs more Metal2 than pin access leaves: global
-  routing at the capacities that the detailed router needs overflows by 2,723
-  to 12,087 edges, and at the capacities used (70% of Metal2) detailed
-  routing keeps 17,000 Metal2 shorts (runs/chip-route.rst). FB2's pins face
-  away from the feedback filter's channel. A floorplan with more room for the
-  equalizer, or a different arrangement of the feedback macros, is the next
-  step.
-- Antenna repair at global routing stops on that overflow (GRT-0232), so the
-  chip was routed without it: 431 nets break the ratio.
-- Chip setup: the register read path from the ring's access address to the
-  DFE's read data (-7.32 ns) and the feedforward tap update's multiply (-3.30
-  ns at global routing) miss; the first runs long wires through the overflow,
-  the second is a long path in the RTL. Reset recovery into the DFE misses by
-  2.27 ns.
-- Clock trees: the chip's CORE_CLK registers arrive 1.66 to 3.02 ns and the
-  partition's 3.08 to 3.82 ns at slow, so the chip's tree is not balanced
+- Chip setup: FB2's write data runs from the DFE channel around the feedback
+  columns to pins that face the output strip, on o21ai_1 drivers whose wires
+  reach 0.47 pF, and the repair stage upsizes only. These nets set the worst
+  setup path (-2.76 ns), most of the slew misses and the flow SPEF's 45
+  partly annotated nets that `make flat-timing` reports.
+- The rows below the feedback macros end at the macros' south edge, which
+  gives the 78 LVS faults and the well and contact DRC markers there; the
+  rest of the DRC markers are metal fill and global density windows.
+- Antenna repair after detailed routing ran one iteration before the repair
+  stage, and 25 nets are over the ratio.
+- Clock trees: the chip's CORE_CLK registers arrive 1.51 to 2.90 ns and the
+  partition's 2.75 to 3.49 ns at slow, so the chip's tree is not balanced
   against the partition's insertion; skew is over the 0.4 ns target at both
   levels.
-- Shift-mode hold from RX_D into the chains' heads (-2.54 ns) and the
-  partition's 2.47% IR drop at the chip are open.
-- sign-off's rtl check reports 36 tap-update registers of `u_dfe.u_ff` whose
-  next state differs from the RTL, and equiv and rtl report the partition's
-  scan_in pins; neither has been examined yet. The chip's gate-level
-  simulations pass.
+- Shift-mode hold from RX_D into the receive registers (-2.48 ns), IR drop at
+  the chip (2.45%), the capacitance at the correlator's lag registers and the
+  reset recovery into the DFE (-0.07 ns) are open.
+- sign-off's equiv and rtl report the partition's scan_in pins, and rtl 36
+  tap-update registers; these are tool rows in signoff/pending, with
+  `make equiv-dfe-update` and `make scan-shift-routed` standing in.
 - The four-state reset simulation shows EQ_SOFT unknown while OUT_VALID is
   high in every symbol that it checks, which it does not judge.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
@@ -166,10 +160,12 @@ and on the chip's synthesized netlist, and the four-state reset simulation.
 | `make flat-timing` | sta on both final netlists and parasitics, slow and fast, both modes |
 | `make check-targets` | utilization, keep-out, clock skew and insertion, pad sides and order, layers |
 | `make scan-shift-routed` | shift simulation through every chain of the routed netlists |
+| `make sram-read-slack-eq_mf`, `make sram-read-slack-savaii_eq` | slow-corner slack of every SRAM read path, on a sign-off run's layout and parasitics |
+| `make equiv-dfe-update` | proof of the DFE tap-update registers against the RTL on the chip's synthesized netlist |
 | `make reset-sim` | four-state reset simulation of the chip's RTL |
 | `make picture` | the layout picture |
 
-`make NUM_CORES=6` was used for the runs in runs/ up to run 19; runs 20 and 21
-note their thread counts above. A stage reruns when the
+`make NUM_CORES=6` was used for the runs in runs/ up to run 19; later runs
+note their thread counts in runs/. A stage reruns when the
 content of its inputs changes. build/ is a link to a folder outside the
 checkout and is not committed.
