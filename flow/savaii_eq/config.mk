@@ -35,6 +35,10 @@ export FOOTPRINT_TCL = flow/savaii_eq/pads.tcl
 export MACRO_PLACEMENT_TCL = flow/savaii_eq/macros.tcl
 export TAPCELL_TCL = flow/rows.tcl
 export ROW_HALO = $(BACK_GAP)
+# a row that ends at a macro's edge puts its cells' rails and wells on the
+# macro's own Metal1 and wells (78 LVS faults and 110 well and contact markers
+# along the feedback macros' south edge in run 22), so rows stop a row short
+export ROW_HALO_Y = 3.78
 export PDN_TCL = flow/savaii_eq/pdn.tcl
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
@@ -98,6 +102,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # finishing
+export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
 export ECO_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.10 Metal5 0.10

@@ -1,0 +1,46 @@
+# slew, load and long-wire repair on the routed chip, at the slow corner with
+# extracted parasitics. The drivers of FB2's write data in the DFE channel are
+# o21ai_1, which has no larger size, and their wires run around the feedback
+# columns to pins that face the output strip (0.47 pF in run 22), so the
+# setup repair that follows, which only upsizes, could not reach them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_design_before.rpt
+puts [format "before: setup wns %.3f ns, tns %.3f ns, %d endpoints failing" \
+  [worst_slack -max] [total_negative_slack -max] [sta::endpoint_violation_count max]]
+
+# existing cells keep their places
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+set before [llength [$block getInsts]]
+
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+global_route -end_incremental -allow_congestion
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_design_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: unrouted nets"
+}
+estimate_parasitics -placement
+puts [format "after, placement estimate for new nets: setup wns %.3f ns" [worst_slack -max]]
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
