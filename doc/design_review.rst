@@ -26,7 +26,7 @@ means the covering run has not been made yet; the README lists these.
    R5   minor     Matching the whole PN511 gave the field-sync strobe after    Field sync is found on the first 24 PN511 symbols; the  bench runs workload and preecho, bit-exact
                   the PN511 reached the slicer.                                swap is at n > n_fs and training starts at n_fs + 9.    against the model's training windows (pass)
    R6   serious   Power-up SRAM contents stayed in the datapath (feedback      Every row of DL, TAP and FB has a valid flag cleared by signoff gatesim of partition runs 13, 18, 20 and
-                  taps, the live bank, EST).                                   reset; EST is written on the first field; only a buffer chip run 22 from random and all-ones starts (pass);
+                  taps, the live bank, EST).                                   reset; EST is written on the first field; only a buffer chip run 23 from random and all-ones starts (pass);
                                                                                filled since reset is correlated.                       ``make reset-sim`` (passes, control outputs known;
                                                                                                                                        EQ_SOFT is unknown in 54 of 54 symbols, not judged)
    R7   serious   An RX soft reset reset one FIFO pointer only, so the core    A reset on either side clears both pointers; the read   bench runs reset_rx and reset_core (pass)
@@ -34,22 +34,22 @@ means the covering run has not been made yet; the README lists these.
    R8   serious   RING_RST_N alone left the core side of the handshake out of  RING_RST_N resets the core side after the access in     bench runs reset_ring and reset_core (pass)
                   step; a ring read of eq_mf in core reset hung.               flight; the decoder answers for a unit in reset.
    R9   serious   In shift mode a scanned reset stage could shift a 0 into the Every domain reset comes from RST_N in TEST_MODE, and   ``make scan-shift-routed``, all eight chains of the
-                  core reset and clear every chain.                            the soft resets and RING_RST_N are masked.              routed netlists of partition run 20 and chip run 22
+                  core reset and clear every chain.                            the soft resets and RING_RST_N are masked.              routed netlists of partition run 20 and chip run 23
                                                                                                                                        (passes, 0 wrong bits)
    R10  serious   A 2,100 um die left 300 um a side, less than the pad ring    Die = core + 2 x 350 um, derived in the specification.  chip floorplan at RTL freeze (core 1,688.64 x
-                  stack.                                                                                                               1,689.66 um, die 2,390 um, run 22) and
+                  stack.                                                                                                               1,689.66 um, die 2,390 um, run 23) and
                                                                                                                                        scripts/check_floorplan in CI
    R11  no change The locked cell counts are twice each level's estimate.      They are ceilings; the measured counts are in runs/ and first synthesis record in runs/
                                                                                the README.
    R12  minor     RX_CLK at 87.72 ns delivers 11.39991 MSym/s, below 11.4.     87.719 ns everywhere.                                   bench figure msym_per_s 11.40; signoff sdc check
-                                                                                                                                       (passes in chip run 22)
+                                                                                                                                       (passes in chip run 23)
    R13  minor     Rotated macros have Metal4 bars parallel to Metal5.          TopMetal1 straps over rotated macros; unrotated macros  signoff grid, macros and ir: partition runs 13 and
-                                                                               preferred.                                              18 and 20 pass; chip run 22 passes grid and
-                                                                                                                                       macros, ir misses (2.45% against 2%, open)
+                                                                               preferred.                                              18 and 20 pass; chip run 23 passes grid,
+                                                                                                                                       macros and ir (1.90% against 2%)
    R14  minor     The SRAM read budget assumed the Liberty access time.        The budget is 1.3 to 1.5 ns before the clock lead.      ``make sram-read-slack-*`` on sign-off's layout
                                                                                                                                        and parasitics at the slow corner: partition run
-                                                                                                                                       20 +1.169 to +1.432 ns, chip run 22 +0.647 to
-                                                                                                                                       +1.683 ns (pass)
+                                                                                                                                       20 +1.169 to +1.432 ns, chip run 23 +0.321 to
+                                                                                                                                       +1.523 ns (pass)
    P1   serious   With RX stopped or held in reset, a ring write of a feedback A ring write of a feedback tap goes alone by bit mask   bench run rxstop (passes)
                   tap waited for an LMS write that never came.                 in any slot 0 without an LMS write; the DFE advances
                                                                                only in DFE frames.

@@ -423,3 +423,79 @@ the floorplan, 58.0% routed), keep-out, pads, macros and layers and fails
 the CORE_CLK skew (1.394 ns slow, 0.666 ns fast; across the levels 1.979
 ns); ``make scan-shift-routed`` shifts all eight chains with 0 wrong bits;
 ``make sram-read-slack-savaii_eq`` gives +0.647 ns (FB2) to +1.683 ns.
+
+Run 23: rows off the macros, wider straps, buffer repair
+--------------------------------------------------------
+
+Run 23 (``make NUM_CORES=8 final-savaii_eq``, commit 02d9975) takes the
+causes of run 22's misses that the layout could reach:
+
+- The standard-cell rows stopped right at the feedback macros' south edge,
+  so the cells' rails and wells met the macros' own Metal1 and wells (the 78
+  LVS faults and 110 well and contact markers, all at y 630.4 to 631.4 um).
+  Rows now stop one row (3.78 um) short of every macro (``ROW_HALO_Y``).
+- The static drop peaked at the partition (2.45% on VSS, 2.34% on VDD) on
+  2.2 um TopMetal1 and TopMetal2 straps, which are now 4.4 um wide
+  (flow/savaii_eq/pdn.tcl).
+- FB2's write data was driven by o21ai_1 cells through up to 0.47 pF of wire,
+  which the setup repair, upsizing only, could not mend. The routed chip now
+  gets a slew, load and fanout repair with buffers first
+  (flow/savaii_eq/eco_design.tcl, 10% margin, extracted parasitics at
+  slow).
+
+The global route ended with 152 overflowed edges (Metal5 129, Metal3 18,
+Metal4 5), and detailed routing again reached 0 violations in six iterations
+(21,721, 9,484, 9,023, 475, 28, 0). Antenna repair found 345 violations,
+inserted 524 diodes, and left 19 nets. On the routed database the buffer
+repair found 53 slew, 38 fanout and 138 load violations at -1.748 ns setup
+(443 endpoints) and inserted 147 buffers in 215 nets. After its routing the
+extraction read -2.324 ns (1,531 endpoints, -867 ns in all), and the setup
+repair's 520 upsized cells brought that to -0.279 ns (91 endpoints under its
+0.3 ns margin, -1.3 ns in all); hold at fast needed 2 cells. The setup
+repair left five upsized cells overlapping locked neighbours (DPL-0005),
+which stopped filler placement, so the chip's finishing stage now
+legalizes them first (flow/savaii_eq/legalize.tcl: 3.8 um largest move, then
+routed again to 0 violations).
+
+Sign-off of run 23 (``signoff run signoff/savaii_eq.toml -j 8 --record
+--out build/signoff/savaii_eq_r23``, 26 minutes) passed 18 checks, now with
+lvs among them, and ir's items met (1.90% on VDD, 1.18% on VSS)::
+
+    fail setup/func/slow_1p08V_125C: -1.0134 ns (at least 0), u_dfe.z[5]$_DFFE_PN0P_/Q to u_dfe.error[0]$_DFFE_PN0P_/D; 231 of 8806 endpoints miss, by 31.11 ns in all
+    fail recovery/func/slow_1p08V_125C: -0.10564 ns (at least 0), u_clkrst.u_core_reset.stage2$_DFF_PN0_/Q to u_dfe.u_fb.g_unit[1].tap[55]$_DFF_PN0_/RESET_B; 8 of 4061 endpoints miss
+    fail nets: 40 nets break an antenna rule
+    fail rule/M2Fil.h: 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+
+.. table:: Chip sign-off, run 22 against run 23
+
+   ============================= =========================== ===========================
+   figure                        run 22                      run 23
+   ============================= =========================== ===========================
+   setup, slow                   -2.759 ns (283)             -1.013 ns (231)
+   recovery, slow                -0.071 ns (16)              -0.106 ns (8)
+   shift hold, slow              -2.481 ns (83)              -2.948 ns (83)
+   DRC markers                   137 in 11 rules             27 in 6 rules (fill, density)
+   LVS                           78 faults at the macro edge passes
+   IR drop                       2.45% (VSS), 2.34% (VDD)    1.18% (VSS), 1.90% (VDD)
+   antenna nets                  25                          40
+   slew misses, slow             145 pins                    46 pins
+   load misses, slow             112 pins                    51 pins
+   clock-pin slew, typical       260.7 ps (2 pins)           389.6 ps (2 pins)
+   skew across the levels, slow  1.979 ns                    2.697 ns
+   SRAM reads, worst             +0.647 ns (FB2)             +0.321 ns (FB2)
+   ============================= =========================== ===========================
+
+The clock figures went the wrong way. Run 23's tree reaches the partition's
+clock pin through one of the crossing buffers that flow/savaii_eq/route.tcl
+puts beside the partition (``clkbuf_leaf_11_core_clk`` is driven by
+``crossing_net_85741``), so the partition's registers arrive at 3.71 to 4.45
+ns against 2.75 to 3.49 ns in run 22, and the flat timing shows hold misses
+of up to 0.264 ns from the chip into the partition's input registers at the
+fast corner (49 endpoints). The project's own checks: ``make flat-timing``
+func setup -0.659 ns at slow (17 endpoints), shift setup +12.301 ns, shift
+hold -1.289 ns at fast, and 34 drivers whose loads the flow's SPEF leaves
+out; ``make check-targets-savaii_eq`` passes utilization (58.2% routed),
+keep-out, pads, macros and layers and fails the CORE_CLK skew (1.348 ns
+slow, 0.694 ns fast, 2.697 ns across the levels); ``make scan-shift-routed``
+passes all eight chains; ``make sram-read-slack-savaii_eq`` gives +0.321 ns
+(FB2) to +1.523 ns.

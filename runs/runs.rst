@@ -39,6 +39,8 @@ Runs
    22d  savaii_eq clock tree       (7)       -1.518 ns  -112.9 ns  +0.048 ns  58 (8)   n/a   n/a          chip-route
    22   savaii_eq global route     db8b2fa   -0.430 ns  n/a        -1.236 ns  83       n/a   n/a          chip-route
    22   savaii_eq routed, sign-off db8b2fa   -2.759 ns  -52.23 ns  -1.061 ns  83       137   58.0%        chip-route
+   23   savaii_eq global route     02d9975   n/a        n/a        n/a        152      n/a   n/a          chip-route
+   23   savaii_eq routed, sign-off 02d9975   -1.013 ns  -31.11 ns  -1.211 ns  152      27    58.2%        chip-route
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -63,9 +65,9 @@ with 34,708 router violations. (7) Working trees between commits e1ef32f and
 db8b2fa: 22a and 22b are placements that were not taken, 22d the clock tree
 of the last placement with sg13g2_buf_16 in the tree, read one corner a
 session. (8) Global routes of that database alone, at the capacities that
-run 22 then used. Run 22's hold figure is shift mode's at fast, from RX_D;
-functional hold is met at every corner. Run 22 used ``make NUM_CORES=8``
-throughout.
+run 22 then used. The hold figures of runs 22 and 23 are shift mode's at fast, from RX_D;
+functional hold is met at every corner. Runs 22 and 23 used ``make
+NUM_CORES=8`` throughout.
 
 .. table:: Model and bench runs
 

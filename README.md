@@ -12,7 +12,7 @@ and a 56-pad ring.
 
 ![Routed chip](doc/savaii_eq_routed.png)
 
-The routed chip of run 22 (`make picture`): signal pads blue, supply pads
+The routed chip of run 23 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red.
@@ -29,64 +29,65 @@ miss is a row in signoff/pending.
   among them. Open: one net over the antenna ratio, slew at eight TAP1 mask
   pins, clock-pin slew at six lane registers, and a register skew of 0.742 ns
   against the specification's 0.4 ns.
-- The chip `savaii_eq` (run 22, flow of commit db8b2fa) is routed with no
-  router violations and no LVS shorts. Sign-off passes 18 checks (bench,
-  gatesim, mutants, coverage, grid, macros, crossings, constraints, sdc,
-  power among them) and fails setup by 2.76 ns at slow on FB2's write data,
-  recovery by 0.07 ns, shift-mode hold on RX_D, 137 DRC markers (metal fill
-  density and the wells at the feedback macros' south edge), 78 LVS faults at
-  the same edge, 25 antenna nets, IR drop (2.45% against 2%), slews and loads,
-  and clock-pin slew (open items below).
+- The chip `savaii_eq` (run 23, flow of commit 02d9975) is routed with no
+  router violations, and LVS and IR drop pass. Sign-off passes 18 checks
+  (lvs, bench, gatesim, mutants, coverage, grid, macros, crossings,
+  constraints, sdc, power among them) and fails setup by 1.01 ns at slow,
+  recovery by 0.11 ns, shift-mode hold on RX_D, 27 DRC markers of metal fill
+  and global density, 40 antenna nets, slews and loads, and clock-pin slew
+  (open items below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.165 ns; chip -2.759 ns (283 of 8,807 endpoints), met at typical | eq_mf 20, chip 22 (signoff) |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.044 ns; chip met at every corner in the functional mode | eq_mf 20, chip 22 (signoff) |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip hold -2.481 ns at slow from RX_D into the receive registers (83 endpoints) | eq_mf 20, chip 22 (signoff) |
-| reset recovery | met | chip -0.071 ns at slow (16 endpoints) | chip 22 (signoff) |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | partition +1.169 to +1.432 ns, chip +0.647 (FB2) to +1.683 ns at slow | `make sram-read-slack-eq_mf`, eq_mf 20; `make sram-read-slack-savaii_eq`, chip 22 |
-| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, chip 22 |
-| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench, chip 22 |
-| bench runs | all pass | 15 of 15 items (chip), 13 of 13 (eq_mf) | signoff bench, chip 22 and eq_mf 20 |
-| coverage | 90% of lines and branches | passed at both levels | signoff coverage, runs 20 and 22; in CI at both levels |
-| gate-level simulation from random and all-ones starts | passes | 20 of 20 items at each level | signoff gatesim, eq_mf 20 and chip 22 |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.165 ns; chip -1.013 ns (231 of 8,806 endpoints), met at typical | eq_mf 20, chip 23 (signoff) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.044 ns; chip met at every corner in the functional mode | eq_mf 20, chip 23 (signoff) |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip hold -2.948 ns at slow from RX_D into the receive registers (83 endpoints) | eq_mf 20, chip 23 (signoff) |
+| reset recovery | met | chip -0.106 ns at slow (8 endpoints) | chip 23 (signoff) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | partition +1.169 to +1.432 ns, chip +0.321 (FB2) to +1.523 ns at slow | `make sram-read-slack-eq_mf`, eq_mf 20; `make sram-read-slack-savaii_eq`, chip 23 |
+| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, chip 23 |
+| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench, chip 23 |
+| bench runs | all pass | 15 of 15 items (chip), 13 of 13 (eq_mf) | signoff bench, chip 23 and eq_mf 20 |
+| coverage | 90% of lines and branches | passed at both levels | signoff coverage, runs 20 and 23; in CI at both levels |
+| gate-level simulation from random and all-ones starts | passes | 20 of 20 items at each level | signoff gatesim, eq_mf 20 and chip 23 |
 | four-state reset simulation | no control output unknown after reset | passes; EQ_SOFT is unknown in the 54 symbols checked, not judged | `make reset-sim` |
-| mutants | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, eq_mf 20 and chip 22 (runs/mutants.rst) |
+| mutants | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, eq_mf 20 and chip 23 (runs/mutants.rst) |
 | size | about 31,000 cells planned | 28,097 (eq_mf) and 36,542 (chip) synthesized, with ABC buffers | RTL freeze (below) |
-| utilization | 52% start | eq_mf 52.5% at floorplan, 57.9% routed; chip 52.1% at floorplan, 58.0% routed | `make check-targets`, eq_mf 20 and chip 22 |
-| die and core | core from 52%, die from the ring stack | die 2,390 um square, core 1,688.64 x 1,689.66 um | chip 22 floorplan |
-| keep-out, pads, layers | keep-out empty, pad sides and order, signal layers up to Metal5 | all pass | `make check-targets-savaii_eq`, chip 22 |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.742 ns slow, 0.439 ns fast; chip 1.394 ns slow, 0.666 ns fast; across the levels 1.979 ns slow (miss) | `make check-targets`, eq_mf 20 and chip 22 |
-| clock-pin slew at typical | at most 150 ps | eq_mf 160.5 ps at 6 pins; chip 260.7 ps at 2 pins (miss) | signoff clocks, eq_mf 20 and chip 22 |
-| static IR drop | 2% chip, 1% partition | eq_mf passes its 1%; chip 2.45% on VSS and 2.34% on VDD (miss) | signoff ir, eq_mf 20 and chip 22 |
-| DRC, LVS, antennas, routing | clean | eq_mf DRC, LVS and routing clean, 1 antenna net; chip routing clean, 137 DRC markers in 11 rules, LVS without shorts but 78 faults at the feedback macros' edge, 25 antenna nets | signoff, eq_mf 20 and chip 22 |
-| equivalence, crossings, structure, constraints | pass | eq_mf passes all; chip crossings, structure and constraints pass, equiv and rtl miss on the partition's scan_in pins and rtl on 36 tap-update registers, which `make equiv-dfe-update` proves equal (tool rows) | signoff, eq_mf 20 and chip 22 |
-| flat timing across the levels | met | func: setup -1.925 ns at slow (61 endpoints), hold +0.008 ns at fast; shift: setup +11.438 ns, hold -1.142 ns at fast; 45 drivers with loads missing from the flow's SPEF | `make flat-timing`, eq_mf 20 and chip 22 |
-| scan shift through every chain, routed | passes | all eight chains, 824 to 826 shift cycles, 0 wrong bits | `make scan-shift-routed`, eq_mf 20 and chip 22 |
+| utilization | 52% start | eq_mf 52.5% at floorplan, 57.9% routed; chip 52.1% at floorplan, 58.2% routed | `make check-targets`, eq_mf 20 and chip 23 |
+| die and core | core from 52%, die from the ring stack | die 2,390 um square, core 1,688.64 x 1,689.66 um | chip 23 floorplan |
+| keep-out, pads, layers | keep-out empty, pad sides and order, signal layers up to Metal5 | all pass | `make check-targets-savaii_eq`, chip 23 |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.742 ns slow, 0.439 ns fast; chip 1.348 ns slow, 0.694 ns fast; across the levels 2.697 ns slow (miss) | `make check-targets`, eq_mf 20 and chip 23 |
+| clock-pin slew at typical | at most 150 ps | eq_mf 160.5 ps at 6 pins; chip 389.6 ps at 2 pins (miss) | signoff clocks, eq_mf 20 and chip 23 |
+| static IR drop | 2% chip, 1% partition | eq_mf passes its 1%; chip 1.90% on VDD and 1.18% on VSS, at the partition | signoff ir, eq_mf 20 and chip 23 |
+| DRC, LVS, antennas, routing | clean | eq_mf DRC, LVS and routing clean, 1 antenna net; chip LVS and routing clean, 27 DRC markers of metal fill and global density in 6 rules, 40 antenna nets | signoff, eq_mf 20 and chip 23 |
+| equivalence, crossings, structure, constraints | pass | eq_mf passes all; chip crossings, structure and constraints pass, equiv and rtl miss on the partition's scan_in pins and rtl on 36 tap-update registers, which `make equiv-dfe-update` proves equal (tool rows) | signoff, eq_mf 20 and chip 23 |
+| flat timing across the levels | met | func: setup -0.659 ns at slow (17 endpoints), hold -0.264 ns at fast (49, into the partition's input registers); shift: setup +12.301 ns, hold -1.289 ns at fast; 34 drivers with loads missing from the flow's SPEF | `make flat-timing`, eq_mf 20 and chip 23 |
+| scan shift through every chain, routed | passes | all eight chains, 824 to 826 shift cycles, 0 wrong bits | `make scan-shift-routed`, eq_mf 20 and chip 23 |
 
-Figures are from partition run 20 and chip run 22 (runs/runs.rst), sign-off
-with `signoff run ... --record`. The partition ran with `make NUM_CORES=8`,
-and so did the chip.
+Figures are from partition run 20 and chip run 23 (runs/runs.rst), sign-off
+with `signoff run ... --record`. Both ran with `make NUM_CORES=8`.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Chip setup: FB2's write data runs from the DFE channel around the feedback
-  columns to pins that face the output strip, on o21ai_1 drivers whose wires
-  reach 0.47 pF, and the repair stage upsizes only. These nets set the worst
-  setup path (-2.76 ns), most of the slew misses and the flow SPEF's 45
-  partly annotated nets that `make flat-timing` reports.
-- The rows below the feedback macros end at the macros' south edge, which
-  gives the 78 LVS faults and the well and contact DRC markers there; the
-  rest of the DRC markers are metal fill and global density windows.
+- Chip setup (-1.01 ns at slow, 231 endpoints) on the DFE's error and tap
+  paths, where the repair stage on the routed chip ended at -0.28 ns on its
+  own parasitics. Reset recovery into the DFE misses by 0.11 ns.
+- Clock trees: the chip's CORE_CLK registers arrive 1.76 to 3.10 ns and the
+  partition's 3.71 to 4.45 ns at slow, since run 23's tree reaches the
+  partition's clock pin through a crossing buffer around the partition; the
+  chip's tree is not balanced against the partition's insertion, skew is over
+  the 0.4 ns target at both levels, and in the flat timing the chip's
+  registers miss hold into the partition's inputs by 0.26 ns.
+- Metal fill: Metal2 to Metal5 coverage in nine 800 um windows and the
+  global Metal2 and GatPoly densities are below the kit's minimums (27 DRC
+  markers).
 - Antenna repair after detailed routing ran one iteration before the repair
-  stage, and 25 nets are over the ratio.
-- Clock trees: the chip's CORE_CLK registers arrive 1.51 to 2.90 ns and the
-  partition's 2.75 to 3.49 ns at slow, so the chip's tree is not balanced
-  against the partition's insertion; skew is over the 0.4 ns target at both
-  levels.
-- Shift-mode hold from RX_D into the receive registers (-2.48 ns), IR drop at
-  the chip (2.45%), the capacitance at the correlator's lag registers and the
-  reset recovery into the DFE (-0.07 ns) are open.
+  stage, and 40 nets are over the ratio.
+- Shift-mode hold from RX_D into the receive registers (-2.95 ns), the
+  loads at the correlator's registers and at FB2's read data, and clock-pin
+  slew at two receive registers are open.
+- The flow's SPEF leaves out the loads of 34 drivers into wire buffers, so
+  `make flat-timing` fails its annotation check; sign-off's own extraction
+  passes.
 - sign-off's equiv and rtl report the partition's scan_in pins, and rtl 36
   tap-update registers; these are tool rows in signoff/pending, with
   `make equiv-dfe-update` and `make scan-shift-routed` standing in.
