@@ -458,8 +458,9 @@ legalizes them first (flow/savaii_eq/legalize.tcl: 3.8 um largest move, then
 routed again to 0 violations).
 
 Sign-off of run 23 (``signoff run signoff/savaii_eq.toml -j 8 --record
---out build/signoff/savaii_eq_r23``, 26 minutes) passed 18 checks, now with
-lvs among them, and ir's items met (1.90% on VDD, 1.18% on VSS)::
+--out build/signoff/savaii_eq_r23``, 26 minutes) passed 18 checks, and lvs
+and ir met every item (1.90% on VDD, 1.18% on VSS), failing only on run 22's
+pending rows, which were then removed::
 
     fail setup/func/slow_1p08V_125C: -1.0134 ns (at least 0), u_dfe.z[5]$_DFFE_PN0P_/Q to u_dfe.error[0]$_DFFE_PN0P_/D; 231 of 8806 endpoints miss, by 31.11 ns in all
     fail recovery/func/slow_1p08V_125C: -0.10564 ns (at least 0), u_clkrst.u_core_reset.stage2$_DFF_PN0_/Q to u_dfe.u_fb.g_unit[1].tap[55]$_DFF_PN0_/RESET_B; 8 of 4061 endpoints miss

@@ -30,12 +30,13 @@ miss is a row in signoff/pending.
   pins, clock-pin slew at six lane registers, and a register skew of 0.742 ns
   against the specification's 0.4 ns.
 - The chip `savaii_eq` (run 23, flow of commit 02d9975) is routed with no
-  router violations, and LVS and IR drop pass. Sign-off passes 18 checks
-  (lvs, bench, gatesim, mutants, coverage, grid, macros, crossings,
-  constraints, sdc, power among them) and fails setup by 1.01 ns at slow,
-  recovery by 0.11 ns, shift-mode hold on RX_D, 27 DRC markers of metal fill
-  and global density, 40 antenna nets, slews and loads, and clock-pin slew
-  (open items below).
+  router violations, and every LVS and IR item is met (the recorded run
+  failed lvs and ir only on pending rows of run 22, since removed). Sign-off
+  passes 18 further checks (bench, gatesim, mutants, coverage, grid, macros,
+  crossings, constraints, sdc, power among them) and fails setup by 1.01 ns
+  at slow, recovery by 0.11 ns, shift-mode hold on RX_D, 27 DRC markers of
+  metal fill and global density, 40 antenna nets, slews and loads, and
+  clock-pin slew (open items below).
 
 | target | specification | measured | run |
 |---|---|---|---|
