@@ -200,3 +200,88 @@ The guard in reset_core that fails when both cursor taps read zero before
 the reset was not seen to fire, because no case leaves both banks without
 taps at that point. The arguments above rest on reading the RTL, and the proof
 found none of these survivors equivalent within its time.
+
+Tap-window ECO
+--------------
+
+``signoff run signoff/eq_mf_eco.toml --only mutants``, run from the patched
+copy of the tree (``make eco-src``), draws from the partition with the window
+module. The draw of the ECO's sign-off passed its bars with 27 of 30 and 19 of
+20 caught, and two of its survivors were in eq_mf_window. Both can be shown at
+the ports, so run window_reset now fails on each. The bench changes are in the
+ECO's bench patch, and the design is unchanged.
+
+Mutant 0 forces the upper compare of lane 3 (``last_plus_slot`` against 44)
+to true. Yosys unrolls the compare for each lane, so only taps 33 to 43 are
+affected, and lane 3 then passes every tap from MF_WIN_FIRST up to 43 whatever
+MF_WIN_LAST holds. The sum and the ring reads of live taps both take the gated
+row, so the mutant shows as soon as a non-zero lane-3 tap lies above
+MF_WIN_LAST. No case had one. The estimates of the window case are zero in
+lane 3, and in the window_reset case tap 34 has a quadrature value of 2 in
+both estimates, but MF_WIN_LAST never went below 100 there. In its first pause
+the run now reads MF1[34] with the window at 29 to 100 (0x0002), writes
+MF_WIN_LAST = 33 and reads the tap again, which must return zero (Savaii-EQ
+interface, Ring reads of the taps). MF_WIN_LAST is set back to 100 before
+RX_CLK restarts, so m[n] and the expected output are unchanged. When
+model/generate.py wrote the vectors again, only ring.hex of window_reset
+changed, and the model's cross-check agrees with all 16 reads in pauses.
+
+Mutant 104 removes the reset of ``window_pending``. An accepted window write
+waits in the partition for the next partition slot 0. If RST_N falls in that
+wait, the flag outlives the reset, because ``frame_start`` is held low. The
+write then lands in the first partition slot 0 after the release, with the
+request registers as the arbiter leaves them after its reset (address 0 and
+data 0). The mutant therefore clears MF_WIN_LAST and raises a reg_ack that no
+request asked for. The specification drops such a write and returns both
+registers to 0 and 109 (Savaii-EQ interface, Requests that meet the window).
+The run already dropped RST_N about 5 ns after such an accept, but the first
+ring frame after the release writes MF_WIN_LAST, and that write hid the stray
+zero. The run now ends with six more RST_N trials, each half a core cycle
+after one of core edges 8 to 13 past the RING_FS edge of a window write, and
+reads both registers before anything writes them. In the design the accept
+is on core edge 8, so the first trial lands in the wait whatever the frame
+phase. A probe in a scratch copy showed all six inside it in this run.
+
+Each change was first applied by hand to a scratch copy of the patched RTL,
+and the new bench was built over it::
+
+   +test=window_reset, lane-3 compare stuck at 1
+   669773.1 ns  ERROR  window step 15, MF1[34] (0x1122) read 0x0002, expected 0x0000 under mask 0xffff
+   BENCH FAIL  1 errors
+
+   +test=window_reset, window_pending without reset
+   1461573.1 ns  ERROR  MF_WIN_LAST after RST_N 8 core edges past the RING_FS edge of a window write (0x1f02) read 0x0000, expected 0x006d under mask 0xffff
+   BENCH FAIL  6 errors
+
+The unchanged design passed all twelve runs. Runs window and window_reset
+also passed from all-ones and random starts (+verilator+rand+reset+1 and +2,
+seed 1). The draw was then taken again with the same seed. It gave the same
+mutants, only 0 and 104 changed verdict, and their runs printed the same lines.
+
+.. table:: ECO survivors
+
+   ======= ================================================ ==========================================
+   mutant  change                                           outcome
+   ======= ================================================ ==========================================
+   0       upper window compare of lane 3 stuck at 1        caught by run window_reset: MF1[34] read
+                                                            with MF_WIN_LAST at 33
+   104     window_pending never reset (control draw)        caught by run window_reset: RST_N while a
+                                                            window write is held
+   3       clock gate of ``previous_row`` fed the inverted  not observable, as partition mutant 2 above
+           clock
+   11      a lane's product register never reset            not observable, as partition mutant 9 above
+   ======= ================================================ ==========================================
+
+.. table:: ECO draw, before and after
+
+   ==================== ==================== ====================
+   draw                 before               after
+   ==================== ==================== ====================
+   all (bar 26)         27 of 30             28 of 30
+   control (bar 14)     19 of 20             20 of 20
+   ==================== ==================== ====================
+
+The draw took 263 s with two cores, and the twelve bench runs take about 17 s
+together, with window_reset at 1.8 s. The model's check and cross-check pass.
+Coverage and gate-level simulation were not run with the new bench, and
+neither was the chip's ECO draw (signoff/savaii_eq_eco.toml).
