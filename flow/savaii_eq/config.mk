@@ -25,6 +25,11 @@ export SYNTH_BLACKBOXES = eq_mf
 export SYNTH_CANONICALIZE_TCL = flow/savaii_eq/synth.tcl
 export DONT_USE_CELLS = sg13g2_IOPad*
 export ABC_AREA = 1
+# Yosys maps a multiplier to rows of adders by default. The DFE's update
+# products (8 x 12 bits) then rippled through 30 gates, 8.5 ns of the 7.27 ns
+# cycle at global routing (run 26). Booth encoding with an adder tree gave
+# those paths 0.4 ns and the feedback tap update 1.0 ns more without wires
+export SYNTH_ARGS = -booth
 # the flow's SDC sources the functional one, where the platform finds no period
 export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export REMOVE_ABC_BUFFERS = 1
@@ -90,6 +95,9 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/savaii_eq/cts.tcl
+# gates whose registers are clocked this much ahead of the median take a later
+# tree node (cts.tcl)
+export GATE_EARLY_LIMIT = 0.25
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl

@@ -7,11 +7,36 @@ set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
 estimate_parasitics -placement
 
-# early clock for wide gated trees
-# the tree builder balances a gated branch only up to its gate, so a gate with
-# a wide tree below it clocks its registers late (the DFE ring gate by 1.1 ns).
-# such a gate takes its clock from a buffer higher up the tree instead, by as
-# much as its registers are late against the median register
+# tree nodes
+# the net of a buffer in CORE_CLK's ungated tree, with a free load, whose
+# arrival lies within a window and which is nearest to a point
+proc ::tree_node {target x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_*core_clk* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 7} continue
+    set arrival [::arrival [get_pins [$inst getName]/X]]
+    if {$arrival < $target - 0.15 || $arrival > $target + 0.05} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# gated branches
+# The tree builder balances a gated branch only up to its gate. A gate with a
+# wide tree below it clocks its registers late (the DFE ring gate by 1.1 ns),
+# and such a gate takes its clock from a buffer higher up the tree. The gates
+# of the tap registers hang on the tree that the builder made for macros and
+# gates, and clocked their registers 0.7 ns ahead of the DFE's other registers
+# (run 26, global route), which the tap update paths lost; such a gate takes
+# its clock from a later node near it.
 proc ::clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -36,15 +61,20 @@ proc ::arrival {pin} {
 set arrivals [lsort -real [lmap pin [all_registers -clock CORE_CLK -clock_pins] {::arrival $pin}]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set block [ord::get_db_block]
+set early_gates {}
 foreach gate [$block getInsts] {
   if {![string match *lgcp* [[$gate getMaster] getName]]} continue
   set registers [lmap pin [::clock_sinks [[$gate findITerm GCLK] getNet]] {::arrival $pin}]
   if {![llength $registers]} continue
   set late [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $median}]
-  if {$late < 0.5} continue
-
   set clock [$gate findITerm CLK]
   set target [expr {[::arrival [get_pins [$gate getName]/CLK]] - $late}]
+  if {$late <= -$::env(GATE_EARLY_LIMIT)} {
+    lappend early_gates [list $gate $target $late]
+    continue
+  }
+  if {$late < 0.5} continue
+
   set net [$clock getNet]
   while {[$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
@@ -61,6 +91,22 @@ foreach gate [$block getInsts] {
     $clock connect $net
     puts [format "clock gate %s: registers %.2f ns late, clock taken from %s" [$gate getName] $late [$net getName]]
   }
+}
+
+# early gates move after the search, so that each sees the tree as built
+foreach entry $early_gates {
+  lassign $entry gate target late
+  set clock [$gate findITerm CLK]
+  set box [$gate getBBox]
+  lassign [::tree_node $target [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] net distance
+  if {$net eq ""} {
+    puts [format "clock gate %s: registers %.2f ns early, no tree node near %.3f ns" [$gate getName] [expr {-$late}] $target]
+    continue
+  }
+  $clock disconnect
+  $clock connect $net
+  puts [format "clock gate %s: registers %.2f ns early, clock taken from %s %.0f um away" \
+    [$gate getName] [expr {-$late}] [$net getName] [ord::dbu_to_microns $distance]]
 }
 estimate_parasitics -placement
 
@@ -92,20 +138,7 @@ set clock_pin [$partition findITerm clk]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set best ""
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_*core_clk* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] > 7} continue
-  set arrival [::arrival [get_pins [$inst getName]/X]]
-  if {$arrival < $target - 0.15 || $arrival > $target + 0.05} continue
-  set box [$inst getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-  if {$best eq "" || $distance < $best_distance} {
-    set best $net
-    set best_distance $distance
-  }
-}
+lassign [::tree_node $target $pin_x $pin_y] best best_distance
 if {$best eq ""} {
   error [format "partition clock: no tree node near %.3f ns" $target]
 }
