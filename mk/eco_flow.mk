@@ -131,8 +131,10 @@ $(TOP_ECO)/final.done: $(TOP_ECO)/final.key
 	  -rd output=$(abspath $(TOP_ECO_OBJECTS))/sealring.gds
 	$(TOP_ECO_ORFS) do-gds SEAL_GDS=$(abspath $(TOP_ECO_OBJECTS))/sealring.gds
 	mv $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_OBJECTS)/6_unfilled.gds
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(abspath $(TOP_ECO_RESULTS))/6_final.odb \
+	  DEF_FILE=$(abspath $(TOP_ECO_OBJECTS))/6_final_obstructions.def RUN_LOG_NAME_STEM=6_obstructions_def
 	set -o pipefail; $(PYTHON_EXE) scripts/chip_fill.py --input $(TOP_ECO_OBJECTS)/6_unfilled.gds --output $(TOP_ECO_RESULTS)/6_final.gds \
-	  --def $(TOP_ECO_RESULTS)/6_final.def --partition $(MF_ECO_RESULTS)/eq_mf.lef --threads $(NUM_CORES) 2>&1 | tee $(TOP_ECO_LOGS)/6_fill.log
+	  --def $(TOP_ECO_OBJECTS)/6_final_obstructions.def --partition $(MF_ECO_RESULTS)/eq_mf.lef --threads $(NUM_CORES) 2>&1 | tee $(TOP_ECO_LOGS)/6_fill.log
 	@touch $@
 
 .PHONY: eco-savaii_eq signoff-savaii_eq_eco

@@ -94,6 +94,9 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 TOP_OBJECTS = $(TOP)/objects/ihp-sg13g2/savaii_eq/base
 TOP_LOGS = $(TOP)/logs/ihp-sg13g2/savaii_eq/base
+# the flow deletes routing obstructions before it writes 6_final.def, and the
+# chip's fill finds the process-monitor keep-out by them, so fill reads a DEF
+# written again from the final database
 $(TOP)/final.key: $(TOP)/eco.done $(MF)/fill.done FORCE
 	$(call key,$(TOP)/eco.key $(MF_RESULTS)/6_final.gds flow/legalize.tcl flow/antennas.tcl scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
 $(TOP)/final.done: $(TOP)/final.key
@@ -105,8 +108,10 @@ $(TOP)/final.done: $(TOP)/final.key
 	  -rd output=$(abspath $(TOP_OBJECTS))/sealring.gds
 	$(TOP_ORFS) do-gds SEAL_GDS=$(abspath $(TOP_OBJECTS))/sealring.gds
 	mv $(TOP_RESULTS)/6_final.gds $(TOP_OBJECTS)/6_unfilled.gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb \
+	  DEF_FILE=$(abspath $(TOP_OBJECTS))/6_final_obstructions.def RUN_LOG_NAME_STEM=6_obstructions_def
 	set -o pipefail; $(PYTHON_EXE) scripts/chip_fill.py --input $(TOP_OBJECTS)/6_unfilled.gds --output $(TOP_RESULTS)/6_final.gds \
-	  --def $(TOP_RESULTS)/6_final.def --partition $(MF_RESULTS)/eq_mf.lef --threads $(NUM_CORES) 2>&1 | tee $(TOP_LOGS)/6_fill.log
+	  --def $(TOP_OBJECTS)/6_final_obstructions.def --partition $(MF_RESULTS)/eq_mf.lef --threads $(NUM_CORES) 2>&1 | tee $(TOP_LOGS)/6_fill.log
 	@touch $@
 
 .PHONY: grt-savaii_eq route-savaii_eq final-savaii_eq

@@ -13,6 +13,20 @@ eq_mf,setup_slack_ns,0.258016
 eq_mf,synth_cells,28690
 eq_mf,timed_endpoints,16344
 eq_mf,wire_length_um,2.17132e+06
+eq_mf_eco,bench_mse_step_db,0.799
+eq_mf_eco,bench_msym_per_s,11.4
+eq_mf_eco,cell_area_um2,445029
+eq_mf_eco,core_area_um2,1.27832e+06
+eq_mf_eco,die_area_um2,1.31363e+06
+eq_mf_eco,excepted_endpoints,2569
+eq_mf_eco,exceptions,4
+eq_mf_eco,hold_slack_ns,0.053948
+eq_mf_eco,period_ns,7.2727
+eq_mf_eco,power_mw,70.5651
+eq_mf_eco,setup_slack_ns,0.184583
+eq_mf_eco,synth_cells,28828
+eq_mf_eco,timed_endpoints,16500
+eq_mf_eco,wire_length_um,2.22197e+06
 savaii_eq,bench_mse_step_db,0.799
 savaii_eq,bench_msym_per_s,11.4
 savaii_eq,cell_area_um2,589733
