@@ -90,88 +90,144 @@ change) was reviewed by two readers who had only the requirements and that
 text. Each row below is a case that failed or was left open on the text as it
 then stood, with what the specification now says. The behaviour at the
 partition's ports was kept as first written, and where a case showed a fault
-in it, the limitation and a procedure that works are stated instead. The
-ECO's bench runs and its sign-off at both levels have not been made yet, so
-every covering entry below is open.
+in it, the limitation and a procedure that works are stated instead.
+
+The ECO was signed off on partition run 27, the signed-off partition.
+Sign-off of eq_mf_eco gave SIGNOFF PASS with 28 checks passed, among them the
+bench (15 of 15, with the new runs window and window_reset), gatesim, setup
+and hold slack at every corner (setup +0.185 ns at slow, hold +0.054 ns at
+fast) and mutants, in which run window_reset now catches both window mutants
+that had survived (Closure runs, Tap-window ECO on partition run 27; Mutants,
+Tap-window ECO). ``make check-targets-eq_mf`` and ``make
+sram-read-slack-eq_mf`` were run on the ECO's database and sign-off layout,
+and ``make scan-shift-routed`` on the partition's ECO netlist inside the
+netlist of chip run 29. At the chip, sign-off of savaii_eq_eco ran on chip run
+29 and failed on the frozen chip's own open items (setup, shift hold, clock
+slew, port skew and electrical), and its frozen check was refused (E17).
+``make check-targets-savaii_eq`` was not run on the ECO.
+
+Most window writes in runs window and window_reset are made with RX_CLK
+stopped between two samples. Each run also makes one write with RX_CLK
+running, and the testbench finds the one symbol within the write's ring frames
+at which EQ_SOFT matches the model. No run watches the partition's ports, so
+the promises that the interface document checks there (Tap window, Where the
+promises are checked) are still open.
 
 .. table:: ECO review findings
 
    ==== ========= ========================================================== ======================================================== ==============================================
    id   severity  failing case                                               fix, or reason for none                                  covered by
    ==== ========= ========================================================== ======================================================== ==============================================
-   E1   minor     The text did not say in which cycle the compare for slot s The compare for slot s is evaluated in slot s and        ECO bench runs window narrowed and widened in
-                  is evaluated. If a read in slot 1 had its data in slot 1,  registered at the edge that ends it, the edge that takes mid-traffic and boundary indices, m[n] against
-                  row 0 would take the old bound and rows 1 to 10 the new    the address of row s - 1. The row's data is gated in     the model (open)
-                  one.                                                       slot s + 1.
-   E2   serious   Each window_enable drove 12 gates against the kit's fanout Each enable register drives six gates and a buffer that  ECO sign-off of eq_mf, fanout (open)
-                  limit of 8, which sign-off checks, and no buffer was       drives the other six. The enable and sum buffers (26)
+   E1   minor     The text did not say in which cycle the compare for slot s The compare for slot s is evaluated in slot s and        bench runs window and window_reset (pass),
+                  is evaluated. If a read in slot 1 had its data in slot 1,  registered at the edge that ends it, the edge that takes with the window narrowed and widened both with
+                  row 0 would take the old bound and rows 1 to 10 the new    the address of row s - 1. The row's data is gated in     RX_CLK stopped and running, and at indices 0
+                  one.                                                       slot s + 1.                                              and 109 and FIRST equal to LAST. They compare
+                                                                                                                                      EQ_SOFT with the model, not m[n], so the
+                                                                                                                                      partition-port check is open.
+   E2   serious   Each window_enable drove 12 gates against the kit's fanout Each enable register drives six gates and a buffer that  ECO sign-off of eq_mf on partition run 27,
+                  limit of 8, which sign-off checks, and no buffer was       drives the other six. The enable and sum buffers (26)    electrical (fanout, slew, load) passes
                   counted.                                                   are counted.
-   E3   serious   Structure gave the new registers new leaf buffers, and     New leaf buffers of at most eight loads hang on the      ECO sign-off of eq_mf (clocks, hold at fast)
-                  Timing said the enables share leaf buffers with the        nodes that feed the capture registers' buffers. The      and make check-targets-eq_mf on the ECO's
-                  registers they gate. Neither fanout nor the capture        enable path's hold is checked at fast, and a hold buffer database (open)
-                  registers' insertion after the change was checked.         goes between the enable register and its gates.
+   E3   serious   Structure gave the new registers new leaf buffers, and     New leaf buffers of at most eight loads hang on the      ECO sign-off of eq_mf on partition run 27,
+                  Timing said the enables share leaf buffers with the        nodes that feed the capture registers' buffers. The      clocks and hold at fast (pass). make
+                  registers they gate. Neither fanout nor the capture        enable path's hold is checked at fast, and a hold buffer check-targets-eq_mf on its database does not
+                  registers' insertion after the change was checked.         goes between the enable register and its gates.          widen the register skew (E4).
    E4   serious   The spread of 0.742 ns at slow was to be not widened,      0.742 ns at slow and 0.439 ns at fast are partition run  make check-targets-eq_mf on the ECO's database
-                  while Timing budgets holds the registers' insertion within 20's register skew, the measure of the 0.4 ns limit, and (open). The 0.4 ns miss stays open.
-                  0.4 ns.                                                    an open miss of the frozen partition that the ECO
-                                                                             carries. The ECO must widen neither.
-   E5   serious   The chip text said a window shows in EQ_SOFT alone, but    The integration notes list register reads, ring reads of ECO bench run window narrowed and widened in
-                  live-bank taps outside the window read zero on the ring.   live taps outside the window, and EQ_SOFT with the       mid-traffic, with ring reads of live and
-                                                                             equalizer's adaptation.                                  shadow taps outside the window (open)
-   E6   minor     With MF1 the ready shadow and a window of 0 to 50, a read  Live and shadow are judged in the cycle that addresses   open, no planned run reads a tap across a swap
-                  of MF1[100] accepted in chip slot 5 of F(n_fs) could be    the macros. The read is served after the swap as a live
+                  while Timing budgets holds the registers' insertion within 20's register skew, the measure of the 0.4 ns limit, and reads 0.674 ns at slow and 0.428 ns at fast,
+                  0.4 ns.                                                    an open miss of the frozen partition that the ECO        against 0.675 and 0.429 ns for partition run
+                                                                             carries. The ECO must widen neither.                     27, so neither is widened. The 0.4 ns miss
+                                                                                                                                      stays open.
+   E5   serious   The chip text said a window shows in EQ_SOFT alone, but    The integration notes list register reads, ring reads of bench runs window and window_reset (pass).
+                  live-bank taps outside the window read zero on the ring.   live taps outside the window, and EQ_SOFT with the       After the window is narrowed or widened, live
+                                                                             equalizer's adaptation.                                  taps outside it read zero, shadow taps read as
+                                                                                                                                      stored and EQ_SOFT matches the model.
+   E6   minor     With MF1 the ready shadow and a window of 0 to 50, a read  Live and shadow are judged in the cycle that addresses   open, no run reads a tap in the frame of a
+                  of MF1[100] accepted in chip slot 5 of F(n_fs) could be    the macros. The read is served after the swap as a live  swap
                   judged live or shadow, since the deciding cycle was not    read in partition slot 10 of the next frame and returns
                   fixed.                                                     zero.
-   E7   minor     The Resets table kept control registers through a core     The Resets table names the window registers as the       ECO bench run reset values, each reset alone
-                  soft reset, and the ECO returned the window to 0 and 109.  exception. No window write can be pending at a core soft in mid-traffic (open)
-                  A write dropped without reg_ack was given for a core soft  reset, so one is dropped without reg_ack only under
-                  reset too.                                                 RST_N.
-   E8   minor     A window write in the first cycle after rst_n rises could  eq_seq starts in chip slot 0. The partition leaves reset ECO bench run window write in the first cycle
-                  not be predicted, because neither eq_seq's slot at release in cycle 3 with slot 11 and follows from cycle 4. The    after each reset ends (open)
-                  nor the partition's slot in its first cycles was given.    write lands at the end of cycle 14, reg_ack in cycle 15.
-   E9   minor     The least slack left on the tap read paths was given as    +0.669 ns.                                               ECO sign-off of eq_mf and make
-                  +0.67 ns, but 1.169 - 0.5 is 0.669.                                                                                 sram-read-slack-eq_mf on its layout (open)
-   E10  minor     The gate's input was set against a D pin of 1.5 fF, but    The gate's input (2.38 fF) replaces the D pin of         ECO sign-off of eq_mf and make
-                  the capture register is a scan flop with D at 2.59 fF, so  sg13g2_sdfrbpq_1 (2.59 fF) on the A_DOUT net.            sram-read-slack-eq_mf on its layout (open)
-                  the load falls.
-   E11  minor     A write was said to change a register at a frame boundary, At the end of partition slot 0.                          ECO bench run window narrowed and widened in
-                  without the edge.                                                                                                   mid-traffic (open)
-   E12  serious   With CORE_SOFT_RESET set, a write of MF_WIN_FIRST = 20     DONE is promised only for writes made with               open, no planned run writes the window during
-                  returned DONE though the decoder had dropped it, against   CORE_SOFT_RESET clear. During the reset a write is       a core soft reset
-                  the DONE promise, and a read-back gave 0 and 0, which      dropped with DONE and reads return zero, which is not
-                  looks like a one-tap window.                               the window.
-   E13  serious   A window written after STATUS LIVE_BANK changes leaves     The span and both effects are stated, with an exact      ECO bench run window write in the same frame
-                  about 70 to 140 symbols on the new bank with the old       pairing for controller-loaded taps through the union     as a bank swap (open). The union procedure is
-                  window, inside the training window and the output segment  span and none with EST_ENABLE set.                       open, no planned run.
-                  that mse_step_db uses, and neither was stated.
-   E14  serious   A controller that copies the live bank into the shadow     Not changed. Live-tap reads stay gated, so they return   ECO bench run window narrowed and widened in
-                  loses the live taps outside the window, which read zero,   what the lanes use and the frozen access timing holds.   mid-traffic, with ring reads (open). The
-                  and cannot read back a live tap written outside it.        The limitation and the procedures that work are stated.  procedures are open.
-                                                                             A later change could serve live reads ungated in slot 0.
-   E15  serious   With the window emptied while decision-directed, y is the  The effect is stated. DD_ENABLE is cleared across a      ECO bench run empty window (open). The
-                  feedback sum alone, the error stays large, the feedback    change and set again after a completed training window,  procedure is open.
-                  taps drift and LOCK stays high, and nothing said so.       and the taps are saved and restored around an empty
-                                                                             window.
-   E16  minor     Existing cells were to keep their places, while the read   No existing cell moves, capture registers included, and  the ECO's placement and its sign-off of eq_mf,
-                  budget covered a move of a capture register. The free      new cells go into free sites. The budget covers the gate setup on the tap read paths (open)
-                  sites near the pins were not measured.                     and its wire. The free sites are still not counted.
-   E17  serious   The chip text said both that the chip keeps the            The chip reads the new views (LEF unchanged, Liberty     ECO sign-off of savaii_eq, make
-                  partition's abstract and that it is rebuilt on the ECO's   rewritten) on its frozen database. Its simulation and    check-targets-savaii_eq and make
-                  views. Nothing rechecked the chip tree's balance, and the  equivalence take the patched RTL, its chains grow by     scan-shift-routed on the ECO's netlists (open)
-                  change of the chip's file list and chain lengths was not   three or four, and its balance is checked again on the
-                  stated.                                                    new views.
-   E18  minor     The one difference at the ports after reset left out the   The differences in functional and in shift mode are      ECO bench run reset values and make
-                  longer chains in shift mode, the ring reads and the        given apart.                                             scan-shift-routed on the ECO's netlists (open)
-                  adaptation.
-   E19  minor     A core soft reset taken to recover reopens the window      Stated in the Resets table and the window outcomes. The  ECO bench run reset values (open)
-                  while CTRL and MU keep their values.                       controller writes the window again after each core soft
-                                                                             reset.
-   E20  minor     No bound was given from the ring write to the first        The promises are split into partition-port and chip-pin  ECO bench runs at the partition port (open).
-                  affected soft symbol, and one window over all 11 rows and  checks. The window is written 10 to 22 core edges after  The chip-pin bounds are open, not simulated.
-                  a read returning the bound in use can be checked only      the ring edge that carries the write (34 during an
-                  inside the partition.                                      estimator load), derived from the RTL, with symbol
-                                                                             bounds from it.
-   E21  minor     The area share used 372,206 um2 (synthesis with ABC        About 4,860 um2 against 360,086 um2, about 1.35%.        the ECO's cell count and area on its database
-                  buffers), while Die size gives 360,086 um2.                                                                         (open)
-   E22  minor     No write order was given for narrowing or widening.        Either order keeps the window in between non-empty.      ECO bench run window narrowed and widened in
-                                                                                                                                      mid-traffic (open)
+   E7   minor     The Resets table kept control registers through a core     The Resets table names the window registers as the       bench run window_reset (passes). Both
+                  soft reset, and the ECO returned the window to 0 and 109.  exception. No window write can be pending at a core soft registers read 0 and 109 after RST_N, also
+                  A write dropped without reg_ack was given for a core soft  reset, so one is dropped without reg_ack only under      when it falls with a window write in flight
+                  reset too.                                                 RST_N.                                                   and, in six trials, while one is held in the
+                                                                                                                                      partition. RING_RST_N and the RX soft reset
+                                                                                                                                      keep the window, and the core soft reset
+                                                                                                                                      returns MF_WIN_LAST to 109. Only RST_N and
+                                                                                                                                      RING_RST_N are taken with RX_CLK running.
+   E8   minor     A window write in the first cycle after rst_n rises could  eq_seq starts in chip slot 0. The partition leaves reset bench run window_reset writes the window in
+                  not be predicted, because neither eq_seq's slot at release in cycle 3 with slot 11 and follows from cycle 4. The    the first ring frame after RST_N and after the
+                  nor the partition's slot in its first cycles was given.    write lands at the end of cycle 14, reg_ack in cycle 15. core soft reset (passes). A write in the first
+                                                                                                                                      cycle after rst_n rises is a partition-port
+                                                                                                                                      check and is open.
+   E9   minor     The least slack left on the tap read paths was given as    +0.669 ns.                                               ECO sign-off of eq_mf on partition run 27,
+                  +0.67 ns, but 1.169 - 0.5 is 0.669.                                                                                 slack at every corner (passes). make
+                                                                                                                                      sram-read-slack-eq_mf on its layout reads
+                                                                                                                                      +1.273 ns (TAP0) and +1.325 ns (TAP1) at slow
+   E10  minor     The gate's input was set against a D pin of 1.5 fF, but    The gate's input (2.38 fF) replaces the D pin of         ECO sign-off of eq_mf on partition run 27,
+                  the capture register is a scan flop with D at 2.59 fF, so  sg13g2_sdfrbpq_1 (2.59 fF) on the A_DOUT net.            electrical and slack (pass), and make
+                  the load falls.                                                                                                     sram-read-slack-eq_mf as in E9
+   E11  minor     A write was said to change a register at a frame boundary, At the end of partition slot 0.                          bench runs window and window_reset (pass). A
+                  without the edge.                                                                                                   write with RX_CLK running takes effect at one
+                                                                                                                                      symbol within its ring frames. The edge inside
+                                                                                                                                      the partition is a partition-port check and is
+                                                                                                                                      open.
+   E12  serious   With CORE_SOFT_RESET set, a write of MF_WIN_FIRST = 20     DONE is promised only for writes made with               bench run window_reset (passes). A write of
+                  returned DONE though the decoder had dropped it, against   CORE_SOFT_RESET clear. During the reset a write is       MF_WIN_LAST during a core soft reset returns
+                  the DONE promise, and a read-back gave 0 and 0, which      dropped with DONE and reads return zero, which is not    DONE, both registers read zero during the
+                  looks like a one-tap window.                               the window.                                              reset, and MF_WIN_LAST reads 109 after it.
+   E13  serious   A window written after STATUS LIVE_BANK changes leaves     The span and both effects are stated, with an exact      bench run window (passes) stops RX_CLK just
+                  about 70 to 140 symbols on the new bank with the old       pairing for controller-loaded taps through the union     before a field-sync sample and again just
+                  window, inside the training window and the output segment  span and none with EST_ENABLE set.                       after it and writes the window in each pause,
+                  that mse_step_db uses, and neither was stated.                                                                      so m[n_fs] takes the first write on the old
+                                                                                                                                      bank and the next sums take the second on the
+                                                                                                                                      new bank. Both window runs also aim a write
+                                                                                                                                      with RX_CLK running at the frame of a
+                                                                                                                                      field-sync sample, though any symbol within
+                                                                                                                                      its ring frames passes. The union procedure is
+                                                                                                                                      open, no run.
+   E14  serious   A controller that copies the live bank into the shadow     Not changed. Live-tap reads stay gated, so they return   bench runs window and window_reset (pass),
+                  loses the live taps outside the window, which read zero,   what the lanes use and the frozen access timing holds.   with live taps outside the window read as
+                  and cannot read back a live tap written outside it.        The limitation and the procedures that work are stated.  zero. No run copies the live bank or writes a
+                                                                             A later change could serve live reads ungated in slot 0. live tap outside the window, so the procedures
+                                                                                                                                      are open.
+   E15  serious   With the window emptied while decision-directed, y is the  The effect is stated. DD_ENABLE is cleared across a      bench run window (passes) empties the window
+                  feedback sum alone, the error stays large, the feedback    change and set again after a completed training window,  twice in decision-directed operation (60 to
+                  taps drift and LOCK stays high, and nothing said so.       and the taps are saved and restored around an empty      59, and FIRST 110), for 300 samples each, with
+                                                                             window.                                                  EQ_SOFT bit-exact. The procedure is open, no
+                                                                                                                                      run.
+   E16  minor     Existing cells were to keep their places, while the read   No existing cell moves, capture registers included, and  ECO sign-off of eq_mf on partition run 27,
+                  budget covered a move of a capture register. The free      new cells go into free sites. The budget covers the gate frozen (0 cells moved, 400 added, 1 resized,
+                  sites near the pins were not measured.                     and its wire. The free sites are still not counted.      825 nets rerouted) and slack (pass), and the
+                                                                                                                                      tap read paths as in E9. The free sites are
+                                                                                                                                      still not counted.
+   E17  serious   The chip text said both that the chip keeps the            The chip reads the new views (LEF unchanged, Liberty     make scan-shift-routed on the ECO's netlists
+                  partition's abstract and that it is rebuilt on the ECO's   rewritten) on its frozen database. Its simulation and    (passes, chains of 828 or 829 cycles against
+                  views. Nothing rechecked the chip tree's balance, and the  equivalence take the patched RTL, its chains grow by     824 to 826). Sign-off of savaii_eq_eco on chip
+                  change of the chip's file list and chain lengths was not   three or four, and its balance is checked again on the   run 29 ran and failed on the frozen chip's own
+                  stated.                                                    new views.                                               misses. Its frozen check was refused, because
+                                                                                                                                      the chip's database is byte-identical by
+                                                                                                                                      design, and is left to a byte comparison. make
+                                                                                                                                      check-targets-savaii_eq on the ECO, which
+                                                                                                                                      would check the balance again, has not run
+                                                                                                                                      (open).
+   E18  minor     The one difference at the ports after reset left out the   The differences in functional and in shift mode are      bench runs window and window_reset read 0 and
+                  longer chains in shift mode, the ring reads and the        given apart.                                             109 after RST_N (pass). make scan-shift-routed
+                  adaptation.                                                                                                         on the ECO's netlists passes, 256 bits
+                                                                                                                                      compared a chain, 0 wrong.
+   E19  minor     A core soft reset taken to recover reopens the window      Stated in the Resets table and the window outcomes. The  bench run window_reset (passes). After a core
+                  while CTRL and MU keep their values.                       controller writes the window again after each core soft  soft reset MF_WIN_LAST reads 109, and with the
+                                                                             reset.                                                   window written again in the frame after the
+                                                                                                                                      release EQ_SOFT matches the model.
+   E20  minor     No bound was given from the ring write to the first        The promises are split into partition-port and chip-pin  open at the partition port, no run watches it.
+                  affected soft symbol, and one window over all 11 rows and  checks. The window is written 10 to 22 core edges after  The chip-pin bounds are not simulated either,
+                  a read returning the bound in use can be checked only      the ring edge that carries the write (34 during an       and the window runs check only that a write
+                  inside the partition.                                      estimator load), derived from the RTL, with symbol       with RX_CLK running takes effect within its
+                                                                             bounds from it.                                          ring frames.
+   E21  minor     The area share used 372,206 um2 (synthesis with ABC        About 4,860 um2 against 360,086 um2, about 1.35%.        the ECO on partition run 27, 400 cells added
+                  buffers), while Die size gives 360,086 um2.                                                                         and cell area 439,513 to 445,029 um2, so 5,516
+                                                                                                                                      um2 (about 1.5%) with the routed repairs
+   E22  minor     No write order was given for narrowing or widening.        Either order keeps the window in between non-empty.      bench runs window and window_reset narrow
+                                                                                                                                      (LAST 27) and widen (FIRST 2) by one bound
+                                                                                                                                      with RX_CLK running (pass). Both bounds are
+                                                                                                                                      changed together only with RX_CLK stopped, so
+                                                                                                                                      the window in between is never used and the
+                                                                                                                                      order is open.
    ==== ========= ========================================================== ======================================================== ==============================================

@@ -117,7 +117,7 @@ TOP_ECO_SIGNOFF_OUT ?= build/signoff/savaii_eq_eco_full
 top_frozen_database = $(if $(filter $(TOP_RESULTS),$(TOP_FROZEN)),$(TOP)/final.done,$(TOP_FROZEN)/6_final.odb)
 
 $(TOP_ECO)/final.key: $(MF_ECO)/views.done $(top_frozen_database) FORCE
-	$(call key,$(MF_ECO)/views.key $(MF_ECO_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(MF_ECO_RESULTS)/eq_mf_$(corner).lib) $(addprefix $(TOP_FROZEN)/,6_final.odb 6_final.sdc 1_2_yosys.v) scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
+	$(call key,$(MF_ECO)/views.key $(MF_ECO_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(MF_ECO_RESULTS)/eq_mf_$(corner).lib) $(addprefix $(TOP_FROZEN)/,6_final.odb 6_final.sdc 1_2_yosys.v scan_chains.tsv) scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
 $(TOP_ECO)/final.done: $(TOP_ECO)/final.key
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_OBJECTS) $(TOP_ECO_LOGS)
 	cp $(TOP_FROZEN)/6_final.odb $(TOP_ECO_RESULTS)/frozen.odb
@@ -125,6 +125,7 @@ $(TOP_ECO)/final.done: $(TOP_ECO)/final.key
 	cp $(TOP_FROZEN)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_FROZEN)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	cp $(TOP_FROZEN)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
+	cp $(TOP_FROZEN)/scan_chains.tsv $(TOP_ECO_RESULTS)/scan_chains.tsv
 	$(TOP_ECO_ORFS) do-6_report
 	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(TOP_ECO_RESULTS)/6_final.def); \
 	  $(KIT_LAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
