@@ -391,3 +391,102 @@ check, which counts new nets as rerouted. The skew is ``make
 check-targets-eq_mf`` on the ECO's database, which fails on the
 specification's 0.4 ns as the frozen partition does, and the ECO does not
 widen it.
+
+Chip run 29
+-----------
+
+Run 29 took run 26's routed chip (commit 2b84574's flow up to detailed
+routing) through the routed repair, finishing and fill of commit 03a155a on
+partition run 27's views, with ``make NUM_CORES=8 WORK=build/run29
+final-savaii_eq``. The repair stages read, on sign-off's extraction::
+
+    before: setup wns -2.754 ns, tns -341.167 ns, 587 endpoints failing    (slew and load pass, 103 cells)
+    before: setup wns -2.753 ns, tns -363.612 ns, 630 endpoints failing    (setup repair, 858 cells)
+    before: hold wns -0.090 ns, tns -0.174 ns, 2 endpoints failing         (hold repair, 15 cells)
+    before: setup wns -1.853 ns, tns -216.300 ns, 426 endpoints failing    (slew pass again, 14 cells)
+
+The detailed route after the setup repair took 82 minutes, and the routed
+repair took 2 h 16 min from the first extraction to the antenna stage, which
+found no violation. The chip's fill then stopped, because the flow deletes
+routing obstructions before it writes 6_final.def and the fill found the
+process-monitor keep-out by them. The fill now reads a DEF written again from
+6_final.odb (commit 34c4b95), and run 29's fill ran that way by hand, in
+116 s. ``signoff run signoff/savaii_eq.toml -j 8 -D work=build/run29
+--record`` then read::
+
+    SIGNOFF FAIL savaii_eq (not signed off): 22 passed; failed: antenna, drc, slack, clocks, electrical, exceptions, levels; open: routing
+
+The antenna, DRC and exception checks failed only on their pending rows, with
+nothing left under them: no antenna net, no density marker after the fill,
+and no blanket exception. Levels failed because the partition's last release
+sign-off predated the revert of the DFE's request copy. The partition was
+signed off again at commit f9f3ff9 (``signoff run signoff/eq_mf.toml
+--release -D work=build/run29``, SIGNOFF PASS with 29 checks), and levels
+then passed (``--only levels``). LVS and the rtl, equiv, bench, gatesim and
+mutants checks passed at the chip.
+
+.. table:: Chip sign-off, run 23 against run 29
+
+   ============================== ================================ ================================
+   item                           run 23                           run 29
+   ============================== ================================ ================================
+   setup, func, slow              -1.013 ns, 231 endpoints         -1.850 ns, 427 endpoints
+   recovery, slow                 -0.106 ns, 8 endpoints           met
+   hold, shift, slow              -2.948 ns, RX_D, 83 endpoints    -1.709 ns, RING_FS, 78 endpoints
+   clock-pin slew, typical        389.6 ps, 2 pins                 1129.5 ps, 3 pins
+   port skew, shift, slow         1.810 ns                         1.831 ns
+   electrical slew, slow          46 pins, 4.875 ns worst          2 pins, 2.557 ns worst
+   load, slow                     51 pins                          36 pins, FB2 A_DOUT 158 fF
+   antenna nets                   40                               0
+   DRC density markers            27                               0
+   register skew, slow            1.348 ns                         1.434 ns
+   skew across the levels, slow   2.697 ns                         1.434 ns
+   ============================== ================================ ================================
+
+The register skew and the flat timing are ``make check-targets`` and ``make
+flat-timing`` on run 29's databases. The worst setup path is the update
+product, which run 31's Booth mapping shortens. The clock-pin slew and the
+late receive registers have one cause: the tree builder puts the branch
+points that fall on the partition beside it, and clkbuf_7_65_0 drove
+receive registers 1.26 mm away. The shift-mode hold misses come from RING_FS
+and RING_DI, which reach the ring registers on CORE_CLK only in shift mode,
+through the ring clock mux and 3.3 ns of tree, while the flow times them
+against RING_CLK alone. ``make scan-shift-routed`` passed on run 29's
+netlists (chains of 824 to 826 cycles, 256 bits compared on each, none
+wrong).
+
+Long leaf clock nets (runs 33 and 34)
+-------------------------------------
+
+In chip run 29, clkbuf_7_65_0_core_clk_regs stood at x = 1,524 um, beside the
+partition, and drove three leaf buffers and a receive register at x = 384 to
+403 um, with five antenna diodes on the wire. The tree builder had put the
+branch point on the partition and legalized it to the far side. On run 31's
+tree, 24 register-tree nets had their loads 600 um or more from their driver
+(up to 1,250 um), all at level 7, with placement parasitics that do not show
+the detour around the partition.
+
+Run 33 (run 31's placement, ``make NUM_CORES=4 WORK=build/run33
+grt-savaii_eq``) gave each tree net whose loads' centre lies 600 um or more
+from its driver a buffer at that centre, and upsized the driver to
+sg13g2_buf_16. Eight nets got one. Run 34 grouped the loads by the side of the
+partition they lie on, with one buffer per far group, and so treated 29 nets,
+one of them on the macro and gate tree.
+
+.. table:: Global routing on run 31's placement, chip, slow corner
+
+   ======= ============ ============ =========== ================================== ==============================
+   run     setup WNS    setup TNS    endpoints   worst endpoint                     worst clock-pin slew (placement)
+   ======= ============ ============ =========== ================================== ==============================
+   31      -1.007 ns    -204.6 ns    605         g_slot[6].u_lag.owed_i[1]          0.839 ns, u_seq.seq_pop
+   33      -0.765 ns    -179.0 ns    537         g_slot[2].u_lag.sum_q[11]          0.460 ns, u_rx.smp_i[9]
+   34      -1.700 ns    -263.0 ns    908         u_fb0 A_DIN[59]                    not read
+   ======= ============ ============ =========== ================================== ==============================
+
+Run 34 was stopped in its global-route repair, which stood at -1.700 ns on
+FB0's write data after 1,890 iterations, and its change was dropped. Run 33's
+change is in the flow (commit after c2cd729). Its worst clock pin,
+u_rx.smp_i[9], hangs on a repeater placed below the partition for loads on
+both of its sides, and the routed slew of these nets is not known until a
+run is routed. The slew figures are at slow with placement parasitics, so
+they are not sign-off's typical-corner figure.

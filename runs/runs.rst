@@ -49,6 +49,12 @@ Runs
    27   eq_mf     routed, sign-off 8ee87ac   +0.258 ns  0          +0.048 ns  0        0     58.1%        closure (11)
    28   savaii_eq routed repair    eab4759   -4.414 ns  -726.6 ns  n/a        n/a      0     n/a          closure (10)
    ECO  eq_mf     routed, sign-off 242797f   +0.109 ns  0          +0.047 ns  0        0     58.5%        closure (12)
+   29   savaii_eq routed, sign-off 03a155a   -1.850 ns  -213.6 ns  -0.894 ns  n/a      0     59.1%        closure (13)
+   30   savaii_eq global route     (14)      -3.305 ns  -243.1 ns  n/a        n/a      n/a   n/a          closure (14)
+   31   savaii_eq global route     e8640b3   -1.007 ns  -204.6 ns  n/a        n/a      n/a   n/a          closure (14)
+   32   eq_mf     global route     (15)      -0.440 ns  -1.9 ns    n/a        n/a      n/a   n/a          closure (15)
+   33   savaii_eq global route     (16)      -0.765 ns  -179.0 ns  n/a        n/a      n/a   n/a          closure (16)
+   ECO  eq_mf     routed, sign-off 2dbe08f   +0.185 ns  0          +0.054 ns  0        0     n/a          closure (17)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -83,7 +89,19 @@ runs 26 and 27 ran the finishing stages again on run 25's routed database
 (slew pass after hold repair, partition fill); run 27 is the partition that
 ``signoff run --release`` passed. (12) The tap-window ECO on a byte copy of
 partition run 25's final database, in the patched tree; its utilization is
-the stage's own report.
+the stage's own report. (13) Run 26's routed database carried through the
+routed repair and finishing of commit 03a155a on partition run 27's views,
+with ``make NUM_CORES=8``; its fill was run by hand as commit 34c4b95 runs it,
+and its hold figure is shift mode's at fast, as for runs 22 and 23. (14) Run 30
+is commit 03a155a with the later tree nodes for early clock gates alone, run
+31 adds the Booth mapping (commit e8640b3); both at ``NUM_CORES=4``, and the
+figures are the global-route repair's own (ending TNS). Run 31 was then
+routed further. (15) Trial of the partition's strip script with tree nodes in
+place of strip buffers on clock nets, on run 27's tree; not taken, figures with
+placement parasitics. (16) Run 31's placement with repeaters on long leaf
+clock nets, working tree after commit c2cd729. (17) The tap-window ECO on
+partition run 27, the signed-off partition, with the bench of commit 2dbe08f;
+sign-off's figures.
 
 .. table:: Model and bench runs
 

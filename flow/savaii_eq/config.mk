@@ -98,6 +98,8 @@ export POST_CTS_TCL = flow/savaii_eq/cts.tcl
 # gates whose registers are clocked this much ahead of the median take a later
 # tree node (cts.tcl)
 export GATE_EARLY_LIMIT = 0.25
+# a tree net whose loads lie this far from its driver, in um, gets a repeater
+export CLOCK_LONG_NET = 600
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl

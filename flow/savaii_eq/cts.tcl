@@ -169,6 +169,51 @@ estimate_parasitics -placement
 puts [format "partition clock: insertion %.3f to %.3f ns, registers' median %.3f ns, fed from %s %.0f um away, pin at %.3f ns" \
   {*}$insertion $median [$best getName] [ord::dbu_to_microns $best_distance] [::arrival [get_pins u_mf/clk]]]
 
+# long leaf nets
+# The tree builder legalizes a branch point that falls on the partition to its
+# far side. In run 29 clkbuf_7_65_0 then drove receive registers 1.26 mm away,
+# whose clock pins saw 1.13 ns of slew at typical. Such a net gets a buffer at
+# the centre of its loads, and its driver, now left with the long wire alone,
+# is upsized.
+set long_net [ord::microns_to_dbu $::env(CLOCK_LONG_NET)]
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*core_clk* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set load_terms {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    set box [[$iterm getInst] getBBox]
+    lappend load_terms $iterm
+    lappend loads [get_pins [$iterm getName]]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $loads]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  if {$distance < $long_net} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+  [[lindex $load_terms 0] getNet] setSigType CLOCK
+  $inst swapMaster $strong
+  puts [format "long leaf net %s: %d loads %.0f um from %s" [$net getName] [llength $loads] \
+    [ord::dbu_to_microns $distance] [$inst getName]]
+  incr repeaters
+}
+if {$repeaters} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 source flow/savaii_eq/chains.tcl
 ::remove_rebuffer_chains 3
