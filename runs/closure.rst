@@ -485,7 +485,7 @@ one of them on the macro and gate tree.
 
 Run 34 was stopped in its global-route repair, which stood at -1.700 ns on
 FB0's write data after 1,890 iterations, and its change was dropped. Run 33's
-change is in the flow (commit after c2cd729). Its worst clock pin,
+change is in the flow (commit c50f526). Its worst clock pin,
 u_rx.smp_i[9], hangs on a repeater placed below the partition for loads on
 both of its sides, and the routed slew of these nets is not known until a
 run is routed. The slew figures are at slow with placement parasitics, so

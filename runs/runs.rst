@@ -53,7 +53,8 @@ Runs
    30   savaii_eq global route     (14)      -3.305 ns  -243.1 ns  n/a        n/a      n/a   n/a          closure (14)
    31   savaii_eq global route     e8640b3   -1.007 ns  -204.6 ns  n/a        n/a      n/a   n/a          closure (14)
    32   eq_mf     global route     (15)      -0.440 ns  -1.9 ns    n/a        n/a      n/a   n/a          closure (15)
-   33   savaii_eq global route     (16)      -0.765 ns  -179.0 ns  n/a        n/a      n/a   n/a          closure (16)
+   33   savaii_eq global route     c50f526   -0.765 ns  -179.0 ns  n/a        n/a      n/a   n/a          closure (16)
+   34   savaii_eq global route     (16)      -1.700 ns  -263.0 ns  n/a        n/a      n/a   n/a          closure (16)
    ECO  eq_mf     routed, sign-off 2dbe08f   +0.185 ns  0          +0.054 ns  0        0     n/a          closure (17)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
@@ -99,7 +100,8 @@ figures are the global-route repair's own (ending TNS). Run 31 was then
 routed further. (15) Trial of the partition's strip script with tree nodes in
 place of strip buffers on clock nets, on run 27's tree; not taken, figures with
 placement parasitics. (16) Run 31's placement with repeaters on long leaf
-clock nets, working tree after commit c2cd729. (17) The tap-window ECO on
+clock nets; run 34, a working tree after commit c2cd729 that grouped the
+loads by side, was stopped in its global-route repair. (17) The tap-window ECO on
 partition run 27, the signed-off partition, with the bench of commit 2dbe08f;
 sign-off's figures.
 
