@@ -41,6 +41,24 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
   }
 }
 
+# ring input delay
+# RING_FS and RING_DI reach the ring registers the same way in shift mode,
+# through the ring clock mux and its share of the tree, while the functional
+# constraints time them by RING_CLK alone: chip run 29 missed shift hold from
+# RING_FS by 1.709 ns at slow, 78 endpoints. The same five delay cells stand
+# behind each of the two pads, against 50 ns of functional input budget and
+# the shift budget of 40 ns.
+foreach pad {u_pad_ring_fs u_pad_ring_di} {
+  set net [[[$block findInst $pad] findITerm p2c] getNet]
+  set loads [::load_pins $net]
+  set location [::centre $loads]
+  set pins [lmap iterm $loads {get_pins [$iterm getName]}]
+  for {set stage 0} {$stage < 5} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins -location $location \
+      -buffer_name ${pad}_delay_$stage -net_name ${pad}_delayed_$stage
+  }
+}
+
 # test mode tree
 # TEST_MODE is held by case analysis in every constraint set, so repair never
 # buffers it, and the pad drove its 14 clock and reset muxes across the core
@@ -67,6 +85,6 @@ set loads [::load_pins $net]
 set pad [[$block findInst u_pad_test_mode] findITerm p2c]
 insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $loads {get_pins [$iterm getName]}] \
   -location [::centre [list $pad]] -buffer_name test_mode_root -net_name test_mode_root
-puts "test nets: 50 receive delay cells, test mode tree of [expr {$index + 1}] buffers"
+puts "test nets: 50 receive and 10 ring delay cells, test mode tree of [expr {$index + 1}] buffers"
 detailed_placement
 global_connect
