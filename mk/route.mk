@@ -75,14 +75,14 @@ $(TOP)/route.done: $(TOP)/route.key
 # the chip's repair, one corner a session as for the partition, so that the
 # forwarded clock's latency is that of the corner repaired
 $(TOP)/eco.key: $(TOP)/route.done FORCE
-	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_repair.tcl,savaii_eq,finishing)
+	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/savaii_eq/eco_repair.tcl,savaii_eq,finishing)
 $(TOP)/eco.done: $(TOP)/eco.key
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_hold
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_slew
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route ECO_VIOLATORS_ONLY=1 RUN_LOG_NAME_STEM=5_2_eco_slew
 	@touch $@
