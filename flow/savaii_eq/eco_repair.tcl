@@ -18,17 +18,16 @@ if {[sta::endpoint_violation_count $side] == 0 && [worst_slack -$side] >= $::env
   exit
 }
 
-# existing cells keep their places, so only new and resized cells are
-# legalized. At the chip they are FIRM during repair rather than LOCKED:
-# repair_timing stopped with ODB-0359 (the origin of LOCKED instance wire7368)
-# on run 35's routed database, which a resize that shifts a cell's origin
-# raises. Unchanged cells are LOCKED again before legalization, as in
+# only new and resized cells are legalized. At the chip, existing cells stay
+# PLACED while repair_timing runs: with them LOCKED, and again FIRM, it
+# stopped with ODB-0359 (an attempt to change the origin of instance
+# wire7368) on run 35's routed database, since a resize may shift a cell's
+# origin. Unchanged cells are LOCKED before legalization, as in
 # flow/eco_repair.tcl, which the partition keeps.
 set block [ord::get_db_block]
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
     lappend kept $inst
   }
 }
