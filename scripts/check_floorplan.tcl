@@ -257,7 +257,8 @@ if {$block_name eq "savaii_eq"} {
     }
     set found {}
     foreach inst [$block getInsts] {
-      if {![string match u_pad_* [$inst getName]]} {
+      # delay cells behind a pad carry its name too, so only I/O cells count
+      if {![string match u_pad_* [$inst getName]] || ![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
         continue
       }
       set box [$inst getBBox]

@@ -246,7 +246,9 @@ def def_pads(path):
     found = {}
     for instance, cell, x, y in re.findall(
             r"^\s*-\s+(u_pad_\w+)\s+(\w+)\s+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
-        found[instance] = (cell, int(x), int(y))
+        # delay cells behind a pad carry its name too, so only I/O cells count
+        if cell.startswith("sg13g2_IOPad"):
+            found[instance] = (cell, int(x), int(y))
     if not found:
         raise ParseError("%s: no placed u_pad_ components" % path)
     sides = {side: [] for side in SIDES}
