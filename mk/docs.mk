@@ -3,7 +3,8 @@
 # pads and the RTL's decoders; an ECO's rows need its patched RTL folder
 MAPS_NETLIST ?= build/flow/savaii_eq/results/ihp-sg13g2/savaii_eq/base/6_final.v
 MAPS_DEF ?= $(dir $(MAPS_NETLIST))6_final.def
-MAPS_ECO_RTL ?=
+# the ECO's rows are read from its patched RTL once the patched copy exists
+MAPS_ECO_RTL ?= $(if $(wildcard $(ECO_SRC)/rtl),$(ECO_SRC)/rtl)
 
 .PHONY: check-maps
 check-maps:
