@@ -104,7 +104,11 @@ and ``make scan-shift-routed`` on the partition's ECO netlist inside the
 netlist of chip run 29. At the chip, sign-off of savaii_eq_eco ran on chip run
 29 and failed on the frozen chip's own open items (setup, shift hold, clock
 slew, port skew and electrical), and its frozen check was refused (E17).
-``make check-targets-savaii_eq`` was not run on the ECO.
+``make check-targets-savaii_eq`` was not run on the ECO. In run 35, the
+release checkout, the partition's ECO sign-off passed again (29 checks, the
+same setup and hold figures), and the chip ECO's sign-off had the frozen
+chip's open items of that run, with its frozen check and the lvs of the
+partition inside it refused (Closure runs, Chip sign-off of run 35).
 
 Most window writes in runs window and window_reset are made with RX_CLK
 stopped between two samples. Each run also makes one write with RX_CLK

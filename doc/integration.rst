@@ -206,7 +206,10 @@ shift mode as follows.
 
 Functional hold is met at every corner (worst +0.047 ns at fast, an internal
 path). The shift-mode hold from RX_D into the receive registers' scan inputs
-is open.
+was open in run 23; the delay cells behind the RX_D pads closed it (chip runs
+29 and 35), and those behind RING_FS and RING_DI closed the ring inputs' miss
+of run 29. In chip run 35 the one shift-mode hold miss left is internal: the
+receive FIFO's write pointer into its synchronizer, -0.404 ns at slow.
 
 Partition ports
 ~~~~~~~~~~~~~~~

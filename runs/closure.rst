@@ -490,3 +490,114 @@ u_rx.smp_i[9], hangs on a repeater placed below the partition for loads on
 both of its sides, and the routed slew of these nets is not known until a
 run is routed. The slew figures are at slow with placement parasitics, so
 they are not sign-off's typical-corner figure.
+
+Release checkout, run 35
+------------------------
+
+Run 35 rebuilt both levels from empty build folders in one checkout of the
+release commits (``make NUM_CORES=8 views-eq_mf``, then ``make
+NUM_CORES=8 final-savaii_eq``, ``make NUM_CORES=4 eco-views-eq_mf
+fill-eq_mf_eco`` and the sign-off goals of mk/signoff.mk, each its own make
+goal in that checkout). The partition came out as run 27 did: its sign-off
+(``make signoff-eq_mf``, commit a2d6a08) passed 29 checks with setup
++0.258016 ns and hold +0.047669 ns, the figures of run 27, and the ECO stage on it added 420 cells (382 of the window module,
+20 antenna diodes, 17 buffers, one delay cell), resized one, moved none and
+rerouted 429 of 28,706 frozen nets, as on run 27 before. The ECO's sign-off
+(``make signoff-eq_mf_eco``) passed 29 checks with setup +0.184583 ns and hold
++0.053948 ns.
+
+The chip's routed setup repair stopped twice with ODB-0359, "Attempt to
+change the origin of LOCKED instance wire7368" and then the same for FIRM,
+after 500 iterations at -0.443 ns: the script holds existing cells fixed
+while repair_timing runs, and a resize shifts a cell's origin. The chip's
+copy of the script (commit 644bcb0) leaves them PLACED during the repair and
+locks the unchanged ones only for legalization; the partition keeps its
+script, so its frozen keys stay. The stages before it were kept, and the
+repair's remaining steps were run by hand with the commands of mk/route.mk
+and eco.done written for the new key, since its earlier steps had the same
+inputs.
+
+Chip sign-off of run 35
+-----------------------
+
+Run 35's chip carries, over run 29, the Booth mapping and the later tree
+nodes for early clock gates (commit e8640b3), the fill keep-out from the final
+database (34c4b95), the repeaters on long leaf clock nets (c50f526), the delay
+cells behind RING_FS and RING_DI (a2d6a08) and the chip's own routed repair
+script (644bcb0). ``signoff run signoff/savaii_eq.toml -j 8 --record`` read
+FAIL on rtl and on the two port-skew pending rows, which no longer failed; 25
+checks passed, DRC (1,571 s), LVS, antennas, IR drop and levels among them.
+The routed chip read -2.639 ns (70 endpoints) on sign-off's extraction ahead
+of the repair, -1.792 ns after the slew and load pass, and the setup repair's
+sizing ended at -0.443 ns on its own extraction.
+
+.. table:: Chip sign-off, run 29 against run 35
+
+   ============================== ================================ ================================
+   item                           run 29                           run 35
+   ============================== ================================ ================================
+   setup, func, slow              -1.850 ns, 427 endpoints         -0.541 ns, 9 endpoints
+   hold, shift, slow              -1.709 ns, RING_FS, 78 endpoints -0.404 ns, u_rx.u_fifo.wr_gray, 5
+   clock-pin slew, typical        1129.5 ps, 3 pins                183 ps, 1 pin
+   port skew, shift, slow         1.831 ns                         1.398 ns, met
+   electrical slew, slow          2 pins, 2.557 ns worst           2 pins, 2.721 ns worst
+   load, slow                     36 pins, FB2 A_DOUT 158 fF       23 pins, FB2 A_DOUT 128.8 fF
+   antenna nets, DRC              0, 0                             0, 0
+   register skew, slow            1.434 ns                         1.507 ns
+   flat timing, func setup, slow  -1.495 ns                        -0.261 ns
+   flat timing, shift hold, fast  -0.985 ns                        -0.318 ns
+   ============================== ================================ ================================
+
+The rtl check read 36 registers' next states as differing from the RTL:
+u_dfe.u_ff.update_carry_i and _q and update_step_i and _q[16:0], behind the
+Booth-mapped update products, which it lists as undecided. equiv passes
+between the final and the synthesized netlist, ``make equiv-dfe-update``
+proves all 36 next states equal to the RTL on the synthesized netlist (36
+proved, 0 failed, 0 undecided) and gate-level simulation passes 20 of 20, so
+the row is a 'tool:' row with that proof standing in. The worst setup path
+runs inside the DFE's update product (last_sample to update_product_i[18]);
+doc/savaii_eq_dfe_density.png marks its 38 cells on the channel's density
+map, which stand in the dense region north of FB0. The remaining shift-mode
+hold misses run from the receive FIFO's write pointer into its
+synchronizer's first stage, both on CORE_CLK in that mode, a pair that the
+flow sees only as a crossing with no hold check.
+
+``make check-maps`` and ``make check-targets-savaii_eq`` first failed on run
+35 because they took the ring delay cells, named after their pads, for pads
+on the north side; both count I/O cells only since commit 2262e85, and then
+passed their pad checks (334 checks in check-maps with the ECO's rows).
+``make scan-shift-routed`` passed (chains of 824 to 826 cycles, 256 bits
+compared on each, none wrong), as did ``make reset-sim``, both
+``sram-read-slack`` goals (FB2's read +0.724 ns the least) and ``make
+signal-layers``.
+
+The chip-level ECO (``make eco-savaii_eq``) copied the frozen chip's final
+database byte for byte, timed it with the ECO partition's views and merged,
+sealed and filled its GDS again. Its sign-off (run from the patched tree with
+``--record``) has the frozen chip's timing and electrical figures, and two
+checks stop on it: frozen ('frozen.start is the final layout itself') and
+lvs of the partition inside it ('nothing shows that this macro is clean'),
+although the ECO partition's own sign-off passed on the same GDS.
+
+Trials not taken (runs 36 and 37)
+---------------------------------
+
+Run 36 (run 35's floorplan, ``make NUM_CORES=4 grt-savaii_eq`` in a working
+tree) put a sg13g2_buf_4 beside each SRAM output whose loads lie 150 um or
+more from its pin, for the A_DOUT load misses of run 29 (FB2 A_DOUT[17]
+158.2 fF against 64 fF). The 149 buffers stood 10.7 um from their pins on
+average and 39 um at most, yet the global-route repair ended at -2.570 ns on
+u_dfe.u_fb.row_data[172] (-126.4 ns TNS, 667 endpoints), against run 35's
+-0.875 ns (-110.1 ns, 613), and the flow's hold repair at -4.948 ns on FB2's
+A_ADDR[3] against -2.381 ns. The cause was not read further, and the change
+was dropped.
+
+Run 37 (the same floorplan) fed the test inputs of the receive and ring
+clock muxes through a buffer from a tree node that leads the median register
+by the tree below each mux, for the shift-mode port skew of u_rx.fall_q. The
+tree below the receive mux was 0.633 ns (its median register on RX_CLK), and
+the node chosen lay 1,117 um from the mux, so the wire took back what the
+earlier node gave: in shift mode at slow with placement parasitics, the ten
+fall_q clock pins read 3.557 to 3.615 ns against run 35's 3.529 to 3.586 ns
+(median register 3.000 and 2.978 ns). Run 37 was stopped after its tree and
+its change dropped.

@@ -29,16 +29,16 @@ eq_mf_eco,timed_endpoints,16500
 eq_mf_eco,wire_length_um,2.22197e+06
 savaii_eq,bench_mse_step_db,0.799
 savaii_eq,bench_msym_per_s,11.4
-savaii_eq,cell_area_um2,589733
+savaii_eq,cell_area_um2,604388
 savaii_eq,core_area_um2,2.85323e+06
 savaii_eq,die_area_um2,5.7121e+06
-savaii_eq,excepted_endpoints,16680
+savaii_eq,excepted_endpoints,16628
 savaii_eq,exceptions,17
-savaii_eq,hold_slack_ns,-2.94763
+savaii_eq,hold_slack_ns,-0.403522
 savaii_eq,max_delays_ns,200.909
 savaii_eq,period_ns,7.2727
-savaii_eq,power_mw,134.52
-savaii_eq,setup_slack_ns,-1.01343
-savaii_eq,synth_cells,36516
-savaii_eq,timed_endpoints,29874
-savaii_eq,wire_length_um,3.29866e+06
+savaii_eq,power_mw,136.072
+savaii_eq,setup_slack_ns,-0.540709
+savaii_eq,synth_cells,36222
+savaii_eq,timed_endpoints,29859
+savaii_eq,wire_length_um,3.36122e+06

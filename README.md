@@ -14,85 +14,111 @@ and a 56-pad ring.
 
 ![Routed partition](doc/eq_mf_routed.png)
 
-The routed chip of run 23 (`make picture`): signal pads blue, supply pads
+The routed chip of run 35 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
-routed partition of run 27 (`make picture-eq_mf`), with its six SRAMs and its
-ports on the west and east edges.
+routed partition of run 35 (`make picture-eq_mf`), with its six SRAMs and its
+ports on the west and east edges. doc/savaii_eq_dfe_density.png (`make
+density-picture`) maps the cell density of the DFE channel between the
+feedback macros on run 35, with the cells of the worst setup path marked
+(runs/run35_worst_path.txt, taken from sign-off's setup report).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. The partition is signed
-off; the chip is not, and no chip run has reached sign-off since run 23.
+The design is **not signed off**. The RTL is frozen. The partition and its
+ECO are signed off; the chip and the chip-level ECO are not.
 
-- The partition `eq_mf` (run 27, flows of commits 8ee87ac and 1f061f6, with
-  its own fill) ends **SIGNOFF PASS** under `signoff run --release` (29 checks
-  passed, none open). Its register skew of 0.675 ns at slow is over the
-  specification's 0.4 ns target, which `make check-targets-eq_mf` measures
-  and signoff/pending lists.
-- The chip `savaii_eq` is open. Its last sign-off is run 23 (commit 02d9975),
-  whose misses stand in signoff/pending. Chip runs 24 to 28 carried the
-  closure fixes (partition clock tapped ahead by its insertion, reset trees,
-  RX_D delay cells, TEST_MODE tree, antenna rounds, repair on sign-off's
-  extraction, partition and chip fill) and none reached sign-off: 24 and 25
-  were cut off, 27 was stopped in placement for run 28, and 26 and 28 were
-  stopped in the routed repair, whose detailed
-  routes take over an hour each at the chip. On sign-off's extraction the
-  routed chip read -2.754 ns ahead of the repair in run 26 and -4.414 ns in
-  run 28, so run 28's three changes were taken back (runs/closure.rst).
-- The tap-window ECO runs as a scripted stage on a copy of the frozen routed
-  partition (`make eco-views-eq_mf`). On partition run 25 it added 410 cells,
-  moved none, kept outline, pins, macros, grid and LEF, and its own sign-off
-  passed 28 checks, failing only `record`, which has no row for the ECO yet.
-  The chip-level ECO is written (signoff/savaii_eq_eco.toml) and has not run.
+All figures below come from run 35: both levels and both ECO levels built
+from empty build folders in one checkout of the flow of commit 644bcb0 (the
+partition and its ECO at a2d6a08, whose partition files are the same), with
+make goals run one after another and side by side in that checkout (runs/
+closure.rst, "Release checkout, run 35"). `make signoff` itself, one command
+from a clean checkout to every verdict, has not been run end to end: its
+items were run as their own make goals, and the chip's routed repair was
+finished by hand after a script fix (commit 644bcb0) with the stages before
+it kept.
 
-Release 1.0 is marked at commit 242797f for the partition only: its figures
-below are from `signoff run signoff/eq_mf.toml --release` on partition run
-27. `signoff run --release` cannot pass at the chip, whose checks fail, nor at
-the ECO levels, which have not both run. `make signoff` from a clean checkout
-has not been run end to end; the figures come from runs in separate work
-folders at the commits named.
+- The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed, `make
+  signoff-eq_mf`), with the figures of the frozen run 27: setup +0.258 ns,
+  hold +0.048 ns. Its register skew of 0.675 ns at slow is over the
+  specification's 0.4 ns target (`make check-targets-eq_mf`, in
+  signoff/pending).
+- The tap-window ECO on it (`make eco-views-eq_mf fill-eq_mf_eco`) added 400
+  cells, resized one, moved none and rerouted 825 nets (sign-off's figures),
+  kept outline, pins, macros, grid and LEF, and its sign-off ends **SIGNOFF
+  PASS** (29 checks, `make signoff-eq_mf_eco`): setup +0.185 ns, hold
+  +0.054 ns.
+- The chip `savaii_eq` passes 25 checks, DRC, LVS, antennas, IR drop, power,
+  levels and gate-level simulation among them. Its sign-off read FAIL on rtl
+  and on two pending rows that no longer failed (port skew, now met); with
+  signoff/pending as committed here the open items are setup -0.541 ns at
+  slow (9 endpoints, the DFE's update product), shift-mode hold -0.404 ns
+  (5 endpoints, the receive FIFO's write pointer into its synchronizer), one
+  clock pin at 183 ps of slew at typical against 150, and the electrical
+  rows (2 pins of slew, 23 pins of load, FB2's read data the worst), and two
+  'tool:' rows (below).
+- The chip-level ECO (`make eco-savaii_eq`) keeps the chip's database whole
+  and reads the ECO partition's views. Its sign-off shows the chip's own open
+  items and stops on two checks that cannot serve this ECO ('tool:' rows
+  below).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; ECO +0.109 ns; chip -1.013 ns (231 of 8,806 endpoints) | eq_mf 27, ECO on 25, chip 23 (signoff) |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; ECO +0.047 ns; chip met in the functional mode | eq_mf 27, ECO, chip 23 (signoff) |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip hold -2.948 ns at slow from RX_D (83 endpoints) | eq_mf 27, chip 23 (signoff) |
-| reset recovery | met | eq_mf met; chip -0.106 ns at slow (8 endpoints) | eq_mf 27, chip 23 (signoff) |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | partition +1.169 to +1.432 ns, chip +0.321 (FB2) to +1.523 ns at slow; ECO +1.278 and +1.328 ns at TAP0 and TAP1 | `make sram-read-slack-*`, eq_mf 20 and chip 23; ECO stage report |
-| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s | signoff bench, eq_mf 27 and chip CI |
-| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB | signoff bench |
-| bench runs | all pass | 15 of 15 (chip), 13 of 13 (eq_mf) | signoff bench, CI and eq_mf 27 |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels | signoff, eq_mf 27 and CI |
-| gate-level simulation | passes | 20 of 20 items | signoff gatesim, eq_mf 27, chip 23 |
-| four-state reset simulation | no control output unknown after reset | passes; EQ_SOFT known in all 54 symbols with OUT_VALID | `make reset-sim`, CI |
-| die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square, core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um | floorplan constants |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.675 ns slow, 0.429 ns fast; ECO 0.672 and 0.427 ns; chip 1.348 ns slow (miss) | `make check-targets-eq_mf`, eq_mf 27; chip 23 |
-| static IR drop | 2% chip, 1% partition | eq_mf passes its 1%; chip 1.90% on VDD | signoff ir, eq_mf 27, chip 23 |
-| DRC, LVS, antennas, routing | clean | eq_mf all clean with its fill; chip 27 DRC markers of density, 40 antenna nets | signoff, eq_mf 27, chip 23 |
-| equivalence, crossings, structure, constraints | pass | eq_mf passes all; chip equiv and rtl pass on run 23's database once [[inserted]] holds the partition's scan inputs | signoff |
+Release 1.0 is marked at commit 242797f for the partition, whose figures are
+those of `signoff run signoff/eq_mf.toml --release` on partition run 27; run
+35 rebuilt it with the same figures. `signoff run --release` cannot pass at
+the chip or the chip-level ECO, which have open items, and was not run at the
+partition's ECO in run 35.
+
+| target | specification | measured, run 35 |
+|---|---|---|
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; eq_mf ECO +0.185 ns; chip -0.541 ns (9 of 8,799 endpoints) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; eq_mf ECO +0.054 ns; chip +0.052 ns in the functional mode |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.48 ns, hold -0.404 ns at slow (5 endpoints) |
+| reset recovery | met | met at both levels |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf +1.421 and +1.457 ns, chip +0.724 (FB2) to +1.572 ns at slow (`make sram-read-slack-*`) |
+| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench) |
+| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB (signoff bench) |
+| bench runs | all pass | 15 of 15 (chip), 13 of 13 (eq_mf), 17 of 17 (chip ECO) |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | chip 99.2% lines, 97.9% branches, mutants 93.3% and 95%; passed at every level |
+| gate-level simulation | passes | 20 of 20 (chip), 24 of 24 (chip ECO) |
+| scan shift on the routed netlists | every chain flushes | 8 chains of 824 to 826 cycles, 256 bits each, none wrong (`make scan-shift-routed`) |
+| four-state reset simulation | no control output unknown after reset | passes; EQ_SOFT known in all 54 symbols with OUT_VALID (`make reset-sim`) |
+| die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.675 ns slow, 0.429 ns fast; chip 1.507 ns slow, 0.970 ns fast, 1.507 ns across the levels (`make check-targets`, misses) |
+| clock-pin slew, typical | 150 ps | chip 183 ps at one pin (miss); eq_mf met |
+| shift-mode port skew | 1.5 ns | chip met (1.398 ns) |
+| static IR drop | 2% chip, 1% partition | eq_mf 0.22%; chip 1.91% |
+| DRC, LVS, antennas | clean | clean at both levels, with the partition's and the chip's fill |
+| equivalence, crossings, structure, constraints | pass | pass at both levels; chip rtl open on 36 registers as a 'tool:' row |
+| flat timing | met | func setup -0.261 ns at slow, shift hold -0.318 ns at fast, func hold met (`make flat-timing`, miss) |
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Chip setup at slow. The routed chip's worst paths run from the ring's
-  access registers and within the DFE into the feedforward tap registers,
-  whose clock gates hang on the tree built for gates and macros and clock
-  them about 0.7 ns early, and through the DFE's 8 x 12-bit update products.
-  The routed repair's detailed routes take over an hour each at the chip.
-- Chip clock skew (1.35 ns at run 23), the receive strip's registers late by
-  about 0.8 ns in run 26's tree, and the partition's register skew of 0.675 ns.
-- The chip's fill by scripts/chip_fill.py has not yet run on a chip GDS; the
-  partition's fill passes the kit's deck.
-- The chip's shift-mode hold, recovery, antennas, electrical and density rows
-  keep run 23's figures until a chip run reaches sign-off.
-- The ECO on the signed-off partition (run 27), the chip-level ECO and its
-  sign-off, and a scan shift through the ECO's chains have not run; the ECO
-  has no record row yet.
-- `savaii_eq:routing:top_layer` is a tool row: the check counts the pads' own
-  TopMetal2 pins, and `make signal-layers` stands in for it.
-- Surviving mutants that no port can observe are listed in runs/mutants.rst,
-  and two in the ECO's window module in runs/closure.rst.
+- Chip setup at slow: -0.541 ns on the DFE's 8 x 12-bit update product
+  (last_sample to update_product_i), 9 endpoints; the routed repair sized
+  down to -0.443 ns on its own extraction.
+- Chip shift-mode hold from the receive FIFO's write pointer into its
+  synchronizer's first stage (-0.404 ns at slow), a pair that the flow times
+  only as a crossing, without hold.
+- Chip clock skew (1.507 ns at slow) and the partition's (0.675 ns); one
+  clock pin at 183 ps of slew.
+- Electrical: FB2's read data pins load 102 to 129 fF against the SRAM's
+  64 fF, and 2 slew misses; a buffer beside each SRAM output (trial run 36)
+  cost 1.7 ns of setup at global routing and was dropped.
+- Flat timing: the same setup and shift-hold paths, and 49 drivers whose
+  loads the flow's SPEF leaves out.
+- 'tool:' rows, each with the check that stands in:
+  `savaii_eq:routing:top_layer` counts the pads' own TopMetal2 pins (`make
+  signal-layers`: 37,190 of 37,246 routed signal nets on Metal5 and below,
+  the rest pad pins); `savaii_eq:rtl:registers` reads 36 DFE tap-update
+  registers as differing from the RTL behind the Booth-mapped products (`make
+  equiv-dfe-update` proves all 36 equal to the RTL on the synthesized
+  netlist, and equiv ties that netlist to the final one);
+  `savaii_eq_eco:frozen:run` refuses a final database that equals its start,
+  which the chip ECO keeps by design (a byte comparison stands in);
+  `savaii_eq_eco:lvs:inside/eq_mf` does not take the ECO partition's passing
+  sign-off as the macro's (that sign-off's own DRC and LVS stand in).
+- Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
 
@@ -160,10 +186,11 @@ and on the chip's synthesized netlist, and the four-state reset simulation.
 | `make sram-read-slack-eq_mf`, `make sram-read-slack-savaii_eq` | slow-corner slack of every SRAM read path, on a sign-off run's layout and parasitics |
 | `make equiv-dfe-update` | proof of the DFE tap-update registers against the RTL on the chip's synthesized netlist |
 | `make reset-sim` | four-state reset simulation of the chip's RTL |
-| `make picture`, `make picture-eq_mf`, `make density-picture` | the layout pictures and the DFE channel's density map |
+| `make picture`, `make picture-eq_mf`, `make density-picture` | the layout pictures and the DFE channel's density map (`DENSITY_MARK_FILE=runs/run35_worst_path.txt` marks run 35's worst path) |
 | `make fill-eq_mf` | the partition's own metal, Activ and GatPoly fill of its GDS |
 | `make eco-src`, `make eco-lint` | the patched copy of the tree for the tap-window ECO, and its lint |
 | `make eco-views-eq_mf`, `make signoff-eq_mf_eco` | the ECO on a copy of the frozen partition database, and its sign-off |
+| `make eco-savaii_eq`, `make signoff-savaii_eq_eco` | the chip on the ECO partition's views, and its sign-off |
 | `make signoff` | every level built and signed off, with the own checks, summary in build/signoff/summary.txt |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder with a manifest |
 | `make check-maps`, `make signal-layers` | pad list and ring map against the netlist and decoder; signal wires up to Metal5 |
