@@ -577,7 +577,16 @@ sealed and filled its GDS again. Its sign-off (run from the patched tree with
 ``--record``) has the frozen chip's timing and electrical figures, and two
 checks stop on it: frozen ('frozen.start is the final layout itself') and
 lvs of the partition inside it ('nothing shows that this macro is clean'),
-although the ECO partition's own sign-off passed on the same GDS.
+although the ECO partition's own sign-off passed on the same GDS. It ended
+SIGNOFF FAIL with 21 checks passed. levels failed with 'no run of its own has
+judged this GDS': the checks look for a sign-off named after the macro,
+eq_mf, and the ECO partition's is eq_mf_eco. With no passing run found, DRC
+checked the partition flat and reported 6,144 markers of '3.1
+metal1_pin_Offgrid' in savaii_eq, the first at (1301.29, 1957.62) um, inside
+the partition's outline; the partition's own DRC and the frozen chip's report
+none, and the cause has not been read. Its power figure, 65.96 mW against the
+frozen chip's 136.07 mW, leaves out the partition for the same reason.
+``signoff run --release`` passed at both partition levels (29 checks each).
 
 Trials not taken (runs 36 and 37)
 ---------------------------------

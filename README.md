@@ -59,15 +59,23 @@ it kept.
   rows (2 pins of slew, 23 pins of load, FB2's read data the worst), and two
   'tool:' rows (below).
 - The chip-level ECO (`make eco-savaii_eq`) keeps the chip's database whole
-  and reads the ECO partition's views. Its sign-off shows the chip's own open
-  items and stops on two checks that cannot serve this ECO ('tool:' rows
-  below).
+  and reads the ECO partition's views. Its sign-off (SIGNOFF FAIL, 21
+  passed) shows the chip's own open items; its frozen check refuses a final
+  database equal to its start, and its levels and lvs checks find no
+  sign-off of the partition under the macro's name eq_mf, since the ECO
+  partition's is named eq_mf_eco ('tool:' rows below). With the partition
+  then checked flat inside it, DRC reports 6,144 metal1_pin off-grid markers
+  inside the partition's outline, which neither the partition's own DRC nor
+  the frozen chip's reports; this is open and has not been read further.
 
-Release 1.0 is marked at commit 242797f for the partition, whose figures are
-those of `signoff run signoff/eq_mf.toml --release` on partition run 27; run
-35 rebuilt it with the same figures. `signoff run --release` cannot pass at
-the chip or the chip-level ECO, which have open items, and was not run at the
-partition's ECO in run 35.
+**Release 1.0** is marked at commit 2262e85 for the partition and its ECO:
+in run 35, `signoff run signoff/eq_mf.toml --release` and `signoff run
+signoff/eq_mf_eco.toml --release` (the latter from the patched tree, made at
+a2d6a08, whose partition files are the same, and where the lock check has
+no lock to compare and reads N/A) each ended SIGNOFF PASS
+with 29 checks, on the databases whose figures the table gives. `signoff run
+--release` cannot pass at the chip or the chip-level ECO, which have open
+items. An earlier mark at commit 242797f covered the partition alone.
 
 | target | specification | measured, run 35 |
 |---|---|---|
@@ -116,8 +124,11 @@ Open items, each also in signoff/pending or runs/ where it applies:
   netlist, and equiv ties that netlist to the final one);
   `savaii_eq_eco:frozen:run` refuses a final database that equals its start,
   which the chip ECO keeps by design (a byte comparison stands in);
-  `savaii_eq_eco:lvs:inside/eq_mf` does not take the ECO partition's passing
-  sign-off as the macro's (that sign-off's own DRC and LVS stand in).
+  `savaii_eq_eco:lvs:inside/eq_mf` and `savaii_eq_eco:levels:eq_mf` do not
+  take the ECO partition's passing sign-off as the macro's (that sign-off's
+  own DRC and LVS, and its --release run, stand in).
+- The chip ECO's DRC markers inside the partition (above), and its power
+  figure (65.96 mW), which leaves out the partition for the same reason.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
