@@ -587,6 +587,10 @@ the partition's outline; the partition's own DRC and the frozen chip's report
 none, and the cause has not been read. Its power figure, 65.96 mW against the
 frozen chip's 136.07 mW, leaves out the partition for the same reason.
 ``signoff run --release`` passed at both partition levels (29 checks each).
+``make handoff`` wrote both frozen levels' views and stopped at eq_mf_eco
+with 'report.json names 0 databases, not one': the ECO's sign-off runs from
+the patched tree, and the work folder given to it by absolute path lies
+outside that tree, so its report lists no database among its inputs.
 
 Trials not taken (runs 36 and 37)
 ---------------------------------

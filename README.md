@@ -129,6 +129,12 @@ Open items, each also in signoff/pending or runs/ where it applies:
   own DRC and LVS, and its --release run, stand in).
 - The chip ECO's DRC markers inside the partition (above), and its power
   figure (65.96 mW), which leaves out the partition for the same reason.
+- `make handoff` wrote the views of both frozen levels in run 35 (GDS, LEF,
+  Liberty and SPEF per corner, netlist, SDC per mode) and then stopped at
+  the partition's ECO: its sign-off, run from the patched tree with the work
+  folder outside it, lists no database among its inputs, so scripts/
+  handoff.py cannot tie the parasitics to the database and writes no
+  manifest.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
