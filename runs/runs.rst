@@ -59,7 +59,7 @@ Runs
    35   eq_mf     routed, sign-off a2d6a08   +0.258 ns  0          +0.048 ns  0        0     58.1%        closure (18)
    ECO  eq_mf     routed, sign-off a2d6a08   +0.185 ns  0          +0.054 ns  0        0     58.5%        closure (18)
    35   savaii_eq routed, sign-off 644bcb0   -0.541 ns  -2.715 ns  -0.404 ns  n/a      0     77.5%        closure (18)
-   ECO  savaii_eq routed, sign-off 644bcb0   -0.541 ns  -2.715 ns  -0.404 ns  n/a      0     77.5%        closure (18)
+   ECO  savaii_eq routed, sign-off 644bcb0   -0.541 ns  -2.715 ns  -0.404 ns  n/a      6,144 77.5%        closure (18)
    36   savaii_eq global route     (19)      -2.570 ns  -333.5 ns  n/a        n/a      n/a   n/a          closure (19)
    37   savaii_eq clock tree       (19)      n/a        n/a        n/a        n/a      n/a   n/a          closure (19)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
@@ -113,7 +113,8 @@ sign-off's figures.
 (18) The release checkout: both levels and both ECO levels from empty
 build folders, sign-off's figures; the chip's hold figure is shift mode's at
 slow, its utilization sign-off's own figure, and its routed repair was
-finished by hand after commit 644bcb0 (closure, "Release checkout, run 35").
+finished by hand after commit 644bcb0 (closure, "Release checkout, run 35"). The chip ECO's DRC count is sign-off's metal1_pin_Offgrid
+markers, read with the partition checked flat.
 (19) Trials on run 35's floorplan in a working tree, ``make NUM_CORES=4
 grt-savaii_eq``: run 36 with a buffer beside each SRAM output with distant
 loads (the global-route repair's own figures, ending TNS), run 37 with the

@@ -96,7 +96,7 @@ items. An earlier mark at commit 242797f covered the partition alone.
 | clock-pin slew, typical | 150 ps | chip 183 ps at one pin (miss); eq_mf met |
 | shift-mode port skew | 1.5 ns | chip met (1.398 ns) |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.22%; chip 1.91% |
-| DRC, LVS, antennas | clean | clean at both levels, with the partition's and the chip's fill |
+| DRC, LVS, antennas | clean | clean at both levels, with the partition's and the chip's fill; the chip ECO 6,144 DRC markers inside the partition (open) |
 | equivalence, crossings, structure, constraints | pass | pass at both levels; chip rtl open on 36 registers as a 'tool:' row |
 | flat timing | met | func setup -0.261 ns at slow, shift hold -0.318 ns at fast, func hold met (`make flat-timing`, miss) |
 
