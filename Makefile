@@ -17,12 +17,14 @@ FORCE:
 
 # content keys
 # a stage reruns when the digest of its inputs and of its sections of config.mk
-# changes, whatever the file dates say, so a key file is rewritten only then
+# changes, whatever the file dates say, so a key file is rewritten only then.
+# The digest goes to a file of the shell's own, since make signoff runs goals
+# side by side that share keys.
 section = awk -v wanted="$(2)" '/^\# [a-z]+( [a-z]+)?$$/ { on = index(" " wanted " ", " " substr($$0, 3) " ") > 0 } on' $(1)
 define key
-	@mkdir -p $(dir $@)
-	@{ cat $(1); $(call section,flow/$(2)/config.mk,$(3)); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@mkdir -p $(dir $@); new=$@.new.$$$$; \
+	{ cat $(1); $(call section,flow/$(2)/config.mk,$(3)); } | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 # eq_mf

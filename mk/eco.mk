@@ -7,9 +7,9 @@ ECO_SRC = $(ECO_WORK)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
 $(ECO_WORK)/src.key: FORCE
-	@mkdir -p $(dir $@)
-	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCHES) < /dev/null; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@mkdir -p $(dir $@); new=$@.new.$$$$; \
+	{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCHES) < /dev/null; } | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 
 # a patch that is already applied or has a failing hunk stops the copy, and
 # no fuzz is allowed, so a hunk never lands on the wrong lines

@@ -98,9 +98,17 @@ $(MF_ECO)/views.done: $(MF_ECO)/views.key
 eco-eq_mf: $(MF_ECO)/report.done
 eco-views-eq_mf: $(MF_ECO)/views.done
 
-# sign-off reads the patched tree's design files, so it runs there
+# sign-off reads the patched tree's design files, so it runs there. It records
+# and compares only the inputs that lie inside the tree that it runs in, so
+# the patched tree gets links to the flow's work folder and to the sign-off
+# reports, under the names that the main tree uses: the partition's report
+# then names its databases and GDS, which the chip's levels check and the
+# hand-off read.
+eco_links = mkdir -p $(ECO_SRC)/build && ln -sfn $(abspath $(WORK)) $(ECO_SRC)/$(WORK) && \
+  mkdir -p build/signoff && ln -sfn $(abspath build/signoff) $(ECO_SRC)/build/signoff
 signoff-eq_mf_eco: $(MF_ECO)/report.done
-	cd $(ECO_SRC) && signoff run $(abspath signoff/eq_mf_eco.toml) -D work=$(abspath $(WORK)) -j $(NUM_CORES) --out $(abspath $(ECO_SIGNOFF_OUT))
+	$(eco_links)
+	cd $(ECO_SRC) && signoff run signoff/eq_mf_eco.toml -j $(NUM_CORES) --out $(abspath $(ECO_SIGNOFF_OUT))
 
 # savaii_eq on the ECO'd partition
 # The chip keeps its final database, which is copied and timed again with the
@@ -117,10 +125,10 @@ TOP_ECO_SIGNOFF_OUT ?= build/signoff/savaii_eq_eco_full
 top_frozen_database = $(if $(filter $(TOP_RESULTS),$(TOP_FROZEN)),$(TOP)/final.done,$(TOP_FROZEN)/6_final.odb)
 
 $(TOP_ECO)/final.key: $(MF_ECO)/views.done $(top_frozen_database) FORCE
-	$(call key,$(MF_ECO)/views.key $(MF_ECO_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(MF_ECO_RESULTS)/eq_mf_$(corner).lib) $(addprefix $(TOP_FROZEN)/,6_final.odb 6_final.sdc 1_2_yosys.v scan_chains.tsv) scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
+	$(call key,$(MF_ECO)/views.key $(MF_ECO_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(MF_ECO_RESULTS)/eq_mf_$(corner).lib) $(addprefix $(TOP_FROZEN)/,6_1_fill.odb 6_final.odb 6_final.sdc 1_2_yosys.v scan_chains.tsv) scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
 $(TOP_ECO)/final.done: $(TOP_ECO)/final.key
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_OBJECTS) $(TOP_ECO_LOGS)
-	cp $(TOP_FROZEN)/6_final.odb $(TOP_ECO_RESULTS)/frozen.odb
+	cp $(TOP_FROZEN)/6_1_fill.odb $(TOP_ECO_RESULTS)/frozen.odb
 	cp $(TOP_FROZEN)/6_final.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_FROZEN)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_FROZEN)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
@@ -144,5 +152,6 @@ eco-savaii_eq: $(TOP_ECO)/final.done
 # the partition's ECO sign-off must have passed at the path given here, which
 # the chip's levels check reads
 signoff-savaii_eq_eco: $(TOP_ECO)/final.done
-	cd $(ECO_SRC) && signoff run $(abspath signoff/savaii_eq_eco.toml) -D work=$(abspath $(WORK)) \
-	  -D partition_signoff=$(abspath $(ECO_SIGNOFF_OUT)) -j $(NUM_CORES) --out $(abspath $(TOP_ECO_SIGNOFF_OUT))
+	$(eco_links)
+	cd $(ECO_SRC) && signoff run signoff/savaii_eq_eco.toml -D partition_signoff=$(ECO_SIGNOFF_OUT) \
+	  -j $(NUM_CORES) --out $(abspath $(TOP_ECO_SIGNOFF_OUT))

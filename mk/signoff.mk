@@ -5,18 +5,26 @@
 SIGNOFF_REPORT ?= build/signoff
 SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
 
-# items, in order
-# the partition's targets run before the chip's, which read its insertion
-SIGNOFF_BUILD ?= views-eq_mf final-savaii_eq
-SIGNOFF_ITEMS = $(SIGNOFF_BUILD) signoff-eq_mf signoff-savaii_eq
-SIGNOFF_ITEMS += $(SIGNOFF_ECO)
-SIGNOFF_ITEMS += flat-timing scan-shift-routed reset-sim
-SIGNOFF_ITEMS += check-targets-eq_mf check-targets-savaii_eq
-SIGNOFF_ITEMS += sram-read-slack-eq_mf sram-read-slack-savaii_eq equiv-dfe-update
-SIGNOFF_IF_DEFINED = check-maps signal-layers
+# items, in waves
+# The items of a wave run side by side, each with the threads given after its
+# @, and a wave starts once the one before it has ended. The partition comes
+# first; its sign-off, targets and ECO then run beside the chip's flow, and the
+# chip's sign-off, its ECO and the checks on both routed levels come next
+# (the SRAM read paths read the sign-off runs' parasitics). The hand-off views,
+# which take the sign-off runs' parasitics, come last.
+# Reruns give the same figures, since every item's thread count is fixed here.
+SIGNOFF_WAVE1 ?= views-eq_mf@8 reset-sim@1
+SIGNOFF_WAVE2 ?= final-savaii_eq@8 signoff-eq_mf@3 $(SIGNOFF_ECO_PARTITION) check-targets-eq_mf@1
+SIGNOFF_WAVE3 ?= signoff-savaii_eq@6 $(SIGNOFF_ECO_CHIP) flat-timing@1 scan-shift-routed@2 check-targets-savaii_eq@1 \
+  sram-read-slack-eq_mf@1 sram-read-slack-savaii_eq@1 equiv-dfe-update@1
+SIGNOFF_WAVE4 ?= handoff@2
+SIGNOFF_ITEMS = $(SIGNOFF_WAVE1) --wave $(SIGNOFF_WAVE2) --wave $(SIGNOFF_WAVE3) --wave $(SIGNOFF_WAVE4)
+SIGNOFF_IF_DEFINED = check-maps@1 signal-layers@1
 
-# eco levels, each once its sign-off configuration exists
-SIGNOFF_ECO = $(patsubst signoff/%.toml,signoff-%,$(wildcard signoff/eq_mf_eco.toml signoff/savaii_eq_eco.toml))
+# eco levels, each once its sign-off configuration exists; the partition's ECO
+# is built inside its sign-off goal
+SIGNOFF_ECO_PARTITION = $(if $(wildcard signoff/eq_mf_eco.toml),signoff-eq_mf_eco@4)
+SIGNOFF_ECO_CHIP = $(if $(wildcard signoff/savaii_eq_eco.toml),signoff-savaii_eq_eco@6)
 
 .PHONY: signoff
 signoff:

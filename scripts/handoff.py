@@ -58,12 +58,14 @@ def collect(args):
         if view in ("gds", "lef", "liberty") and os.path.getmtime(source) < os.path.getmtime(odb):
             fail(f"{level}: {source} is older than {odb}")
 
-    # parasitics only from a sign-off run that read this database
+    # parasitics only from a sign-off run that read this database. An ECO's
+    # run also reads its [frozen] start, which has another name.
     with open(report_path) as stream:
         report = json.load(stream)
-    read = [value for path, value in report.get("inputs", {}).items() if path.endswith(".odb")]
+    read = [value for path, value in report.get("inputs", {}).items()
+            if os.path.basename(path) == os.path.basename(odb)]
     if len(read) != 1:
-        fail(f"{level}: {report_path} names {len(read)} databases, not one")
+        fail(f"{level}: {report_path} names {len(read)} databases called {os.path.basename(odb)}, not one")
     if read[0] != digest(odb):
         fail(f"{level}: the sign-off run in {signoff} read another database than {odb}")
 

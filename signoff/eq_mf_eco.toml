@@ -3,7 +3,8 @@ design = "designs/eq_mf.json"
 
 # The partition after the tap-window ECO, at its own limits. It runs from the
 # patched copy of the tree (make eco-src), whose designs/eq_mf.json lists the
-# window module, with -D work= the absolute path of the flow's work folder.
+# window module; make links the copy's build/flow to the main tree's, so that
+# the databases and GDS lie inside the tree that is signed off.
 [vars]
 work = "build/flow"
 stage = "6_final"

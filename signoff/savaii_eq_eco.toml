@@ -2,8 +2,9 @@ include = "signoff/savaii_eq.limits.toml"
 design = "design.json"
 
 # The chip on the tap-window ECO of its partition. It runs from the patched
-# copy of the tree, whose design.json lists the window module, with -D work=
-# the absolute path of the flow's work folder and -D partition_signoff= the
+# copy of the tree, whose design.json lists the window module; make links the
+# copy's build/flow and build/signoff to the main tree's, so that the inputs
+# lie inside the tree that is signed off, and -D partition_signoff= names the
 # folder of the partition's ECO sign-off.
 [vars]
 work = "build/flow"
@@ -15,8 +16,12 @@ synth = "$work/savaii_eq_eco/results/ihp-sg13g2/savaii_eq/base/1_2_yosys.v"
 odb = "$work/savaii_eq_eco/results/ihp-sg13g2/savaii_eq/base/$stage.odb"
 gds = "$work/savaii_eq_eco/results/ihp-sg13g2/savaii_eq/base/6_final.gds"
 
-# frozen.odb is a byte copy of the frozen chip's 6_final.odb, and the chip's
-# own database is kept whole, since the change lies inside the partition
+# frozen.odb is a byte copy of the frozen chip's 6_1_fill.odb, the last stage
+# that changes its layout, from which its final stage wrote 6_final.odb. The
+# ECO keeps that 6_final.odb whole, since the change lies inside the
+# partition, so the start is the stage before it: with the final database
+# itself as start, the check stops with 'frozen.start is the final layout
+# itself'.
 [frozen]
 start = "$work/savaii_eq_eco/results/ihp-sg13g2/savaii_eq/base/frozen.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
