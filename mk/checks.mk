@@ -10,10 +10,15 @@ CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
 # flat timing
 # the chip's netlist with the partition's netlist in place of its views, both
 # levels' parasitics, one corner and one mode a session
-FLAT_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
-FLAT_MF_NETLIST ?= $(CHECK_MF_RESULTS)/6_final.v
-FLAT_MF_SPEF ?= $(CHECK_MF_RESULTS)/6_final.spef
+# The netlists and parasitics are those of the levels' sign-off runs, which
+# extract every net of the final database at each corner: the flow's own
+# 6_final.spef left out the loads of 49 drivers (run 35).
+FLAT_TOP_SIGNOFF ?= build/signoff/savaii_eq_full
+FLAT_MF_SIGNOFF ?= build/signoff/eq_mf_full
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_MF_NETLIST ?= $(FLAT_MF_SIGNOFF)/layout/final.v
+flat_corner_slow = slow_1p08V_125C
+flat_corner_fast = fast_1p32V_m40C
 FLAT_FUNC_SDC ?= constraints/savaii_eq_func.sdc
 FLAT_SHIFT_SDC ?= constraints/savaii_eq_shift.sdc
 
@@ -26,9 +31,10 @@ flat-timing:
 	  sdc=$$([ $$mode = func ] && echo $(FLAT_FUNC_SDC) || echo $(FLAT_SHIFT_SDC)); \
 	  for corner in slow fast; do \
 	    echo "flat timing, $$mode mode, $$corner corner"; \
+	    name=$$([ $$corner = slow ] && echo $(flat_corner_slow) || echo $(flat_corner_fast)); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc FLAT_OUT=$(CHECKS) FLOW_HOME=$(FLOW_HOME) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	    FLAT_MF_NETLIST=$(FLAT_MF_NETLIST) FLAT_MF_SPEF=$(FLAT_MF_SPEF) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$name.spef \
+	    FLAT_MF_NETLIST=$(FLAT_MF_NETLIST) FLAT_MF_SPEF=$(FLAT_MF_SIGNOFF)/parasitics/$$name.spef \
 	    timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	      > $(CHECKS)/flat_timing_$${mode}_$${corner}.log 2>&1 || status=1; \
 	    test -s $(CHECKS)/flat_timing_$${mode}_$${corner}.result || { \

@@ -9,15 +9,15 @@ SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
 # The items of a wave run side by side, each with the threads given after its
 # @, and a wave starts once the one before it has ended. The partition comes
 # first; its sign-off, targets and ECO then run beside the chip's flow, and the
-# chip's sign-off, its ECO and the checks on both routed levels come next
-# (the SRAM read paths read the sign-off runs' parasitics). The hand-off views,
-# which take the sign-off runs' parasitics, come last.
+# chip's sign-off, its ECO and the checks on both routed levels come next.
+# Flat timing, the chip's SRAM read paths and the hand-off views read the
+# sign-off runs' netlists and parasitics, so they come last.
 # Reruns give the same figures, since every item's thread count is fixed here.
 SIGNOFF_WAVE1 ?= views-eq_mf@8 reset-sim@1
 SIGNOFF_WAVE2 ?= final-savaii_eq@8 signoff-eq_mf@3 $(SIGNOFF_ECO_PARTITION) check-targets-eq_mf@1
-SIGNOFF_WAVE3 ?= signoff-savaii_eq@6 $(SIGNOFF_ECO_CHIP) flat-timing@1 scan-shift-routed@2 check-targets-savaii_eq@1 \
-  sram-read-slack-eq_mf@1 sram-read-slack-savaii_eq@1 equiv-dfe-update@1
-SIGNOFF_WAVE4 ?= handoff@2
+SIGNOFF_WAVE3 ?= signoff-savaii_eq@6 $(SIGNOFF_ECO_CHIP) scan-shift-routed@2 check-targets-savaii_eq@1 \
+  sram-read-slack-eq_mf@1 equiv-dfe-update@1
+SIGNOFF_WAVE4 ?= flat-timing@1 sram-read-slack-savaii_eq@1 handoff@2
 SIGNOFF_ITEMS = $(SIGNOFF_WAVE1) --wave $(SIGNOFF_WAVE2) --wave $(SIGNOFF_WAVE3) --wave $(SIGNOFF_WAVE4)
 SIGNOFF_IF_DEFINED = check-maps@1 signal-layers@1
 
