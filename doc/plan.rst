@@ -672,6 +672,19 @@ tree is balanced against the partition's insertion from its views, and the
 spread across both levels is held to the same 0.4 ns. Every tree net obeys
 the kit's fanout limit of 8.
 
+One exception to the balanced tree is allowed at the chip: a register whose
+input misses setup after the routed setup repair, while every path from its
+output keeps at least 1 ns of slack after the change, gets its clock later by
+a chain of buffers between its leaf net and its clock pin (useful skew). The
+chain is sized so that the input reaches 0.1 ns of slack, and the hold
+repairs that follow take back whatever hold the later clock costs. The stage's
+log (5_2_eco_skew.log) lists the registers and their chains. On run 35's
+routed database these were u_dfe.u_ff.update_product_i[11] and [13] to [19],
+whose 8 x 12-bit product has 3.0 ns or more to spare on its output, and
+u_dfe.u_fb.capture_reach[0] (trial run 40, in the closure runs' record,
+"Routed repair passes, trial runs 39 and 40"). The spread that the 0.4 ns
+target measures counts these registers as they are.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -120,6 +120,23 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
+# useful skew after the setup repair: D to reach 0.1 ns while Q keeps 1 ns
+export USEFUL_SETUP_MARGIN = 0.1
+export USEFUL_Q_RESERVE = 1.0
+export USEFUL_CELL = sg13g2_buf_2
+export USEFUL_MAX_STAGES = 8
+# shift-mode hold by delay cells at the failing pins only
+export HOLD_DELAY_CELL = sg13g2_dlygate4sd1_1
+export HOLD_DELAY_MAX_CELLS = 4
+# a buffer beside each driver over its load limit, and beside each register
+# whose clock pin is over 140 ps at typical (the specification's 150 ps)
+export LOAD_BUFFER_CELL = sg13g2_buf_4
+export CLOCK_SLEW_LIMIT = 0.14
+export CLOCK_SLEW_CELL = sg13g2_buf_8
+# a last setup pass that may also buffer, to a small margin, then the load and
+# slew pass once more
+export ECO_LAST_SETUP_MARGIN = 0.05
+export ECO_LAST_SETUP_SEQUENCE = sizeup,buffer
 export ECO_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.10 Metal5 0.10
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only
 # plain fill goes in after routing

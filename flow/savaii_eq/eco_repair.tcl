@@ -45,7 +45,15 @@ if {[info exists ::env(ECO_LAYER_ADJUSTMENTS)]} {
 }
 global_route -start_incremental
 if {$::env(ECO_SIDE) eq "setup"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup" -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  # the last setup stage (ECO_LAST) may also buffer, to its own margin
+  if {[info exists ::env(ECO_LAST)]} {
+    set margin $::env(ECO_LAST_SETUP_MARGIN)
+    set sequence $::env(ECO_LAST_SETUP_SEQUENCE)
+  } else {
+    set margin $::env(ECO_SETUP_MARGIN)
+    set sequence sizeup
+  }
+  repair_timing -setup -setup_margin $margin -sequence $sequence -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
@@ -85,9 +93,10 @@ puts "eco: $changed cells added or resized, $touched wires destroyed"
 global_route -end_incremental -allow_congestion
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_SIDE)_drc.rpt -verbose 1
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : $::env(ECO_SIDE)}]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${stem}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: unrouted nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_$::env(ECO_SIDE)_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${stem}_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
