@@ -209,7 +209,11 @@ path). The shift-mode hold from RX_D into the receive registers' scan inputs
 was open in run 23; the delay cells behind the RX_D pads closed it (chip runs
 29 and 35), and those behind RING_FS and RING_DI closed the ring inputs' miss
 of run 29. In chip run 35 the one shift-mode hold miss left is internal: the
-receive FIFO's write pointer into its synchronizer, -0.404 ns at slow.
+receive FIFO's write pointer into its synchronizer, -0.404 ns at slow. The
+chip's flow now repairs shift-mode hold with the shift constraints by delay
+cells at the failing data pins; on run 35's database (trial run 40) that met
+shift-mode hold at every corner with 28 delay cells, at the receive FIFO's
+synchronizers and at ring-frame and receive registers.
 
 Partition ports
 ~~~~~~~~~~~~~~~

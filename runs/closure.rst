@@ -614,3 +614,143 @@ earlier node gave: in shift mode at slow with placement parasitics, the ten
 fall_q clock pins read 3.557 to 3.615 ns against run 35's 3.529 to 3.586 ns
 (median register 3.000 and 2.978 ns). Run 37 was stopped after its tree and
 its change dropped.
+
+Full sign-off from a clean checkout, run 38
+-------------------------------------------
+
+Run 38 is ``make signoff`` run once from a clean clone of commit 92c60e5,
+whose build/ was a link to an empty folder. mk/signoff.mk runs its items in
+four waves, the items of a wave side by side with fixed thread counts, and
+scripts/signoff_all.sh writes each item's log and the summary:
+
+.. table:: Run 38, items by wave (minutes of wall time)
+
+   ==== ============================ ======== ========= =========================================================
+   wave item                         threads  minutes   result
+   ==== ============================ ======== ========= =========================================================
+   1    views-eq_mf                  8        40        built
+   1    reset-sim                    1        1         PASS
+   2    final-savaii_eq              8        107       built
+   2    signoff-eq_mf                3        23        SIGNOFF PASS, 29 checks
+   2    signoff-eq_mf_eco            4        52        ECO built, SIGNOFF PASS, 29 checks
+   2    check-targets-eq_mf          1        1         FAIL, register skew 0.675 ns (pending)
+   3    signoff-savaii_eq            6        26        SIGNOFF OPEN, 26 checks passed
+   3    signoff-savaii_eq_eco        6        31        chip ECO built, SIGNOFF FAIL, 24 checks passed
+   3    flat-timing                  1        2         FAIL (pending)
+   3    scan-shift-routed            2        1         PASS, 8 chains of 824 to 826 cycles
+   3    check-targets-savaii_eq      1        1         FAIL, CORE_CLK skew 1.507 ns (pending)
+   3    sram-read-slack-eq_mf        1        1         PASS, +1.232 ns the least
+   3    sram-read-slack-savaii_eq    1        0         FAIL, no final.odb yet in the chip's sign-off folder
+   3    equiv-dfe-update             1        1         PASS, 36 of 36 proved
+   4    handoff                      2        2         PASS, 44 files of four levels
+   4    check-maps, signal-layers    1        1 each    PASS
+   ==== ============================ ======== ========= =========================================================
+
+The run took 3 h 09 min, from 23:39 to 02:48. Both levels' final databases
+and DEF came out byte for byte equal to run 35's, and every sign-off figure
+of the chip equals run 35's. The chip's pending rows now name both runs.
+
+sram-read-slack-savaii_eq read the chip's sign-off folder while that
+sign-off, in the same wave, had emptied it and not yet written its layout
+(ORD-0007, final.odb does not exist). Run again with ``make
+sram-read-slack-savaii_eq`` in the same checkout after the sign-off had
+ended, it passed (5 read paths, FB2 +0.724 ns the least); commit 7ee225b
+moves it into the last wave. flat-timing failed as in run 35, on the DFE and
+FIFO paths and on 49 drivers whose loads the flow's SPEF leaves out; with
+commit 7ee225b it reads both levels' sign-off netlists and SPEF, and run on
+run 38's sign-off outputs it read func setup -0.541 ns at slow (9
+endpoints), shift hold -0.299 ns at fast (10) and func hold +0.052 ns, which
+are sign-off's own figures, and no load left out.
+
+The partition ECO's sign-off now runs in the patched tree with build/flow
+and build/signoff linked to the main tree's (commit 92c60e5), so its report
+names its databases and GDS. With that report, the chip ECO's levels, LVS
+and DRC checks found the partition signed off and passed, and DRC treated it
+as a black box as at the frozen chip (0 markers; the 6,144 metal1_pin
+off-grid markers of run 35 lay in the kit's SRAM cells RM_IHPSG13_1P_BLDRV
+inside the partition, 1,536 such shapes in the frozen and the ECO partition
+GDS alike, counted with a KLayout script that is not part of the repository). The frozen check,
+with the frozen chip's 6_1_fill.odb as start, passed with no cell added,
+removed, resized or moved and no net rerouted. The chip ECO's sign-off then
+failed on two rows of the repository only: the pending DRC row under which
+nothing failed, and the record's power figure, 65.958 mW in runs/signoff.csv
+(recorded in run 35 with the partition left out) against 136.52 mW measured.
+The row is removed and the record was taken again by a second sign-off of
+run 38's chip ECO with ``--record`` (below).
+
+``signoff run --release`` passed on run 38 at eq_mf (29 checks) and, from the
+patched tree, at eq_mf_eco (29 checks, lock N/A there). make handoff wrote
+the 44 views of eq_mf, savaii_eq, eq_mf_eco and savaii_eq_eco with a
+manifest naming commit 92c60e5, not dirty.
+
+Routed repair passes, trial runs 39 and 40
+------------------------------------------
+
+Both trials ran on copies of run 35's routed chip in a working tree, with
+``NUM_CORES=4``, stage by stage as ``make -f $FLOW_HOME/Makefile ... run
+RUN_SCRIPT=...``, and were judged by ``signoff run signoff/savaii_eq.toml -D
+stage=STAGE --only slack,clocks,electrical`` on the unfilled routed database.
+
+Run 39 took run 35's final routed database (after its hold and slew passes)
+and repaired shift-mode hold with ``repair_timing -hold`` under sign-off's
+shift constraints, at slow (5 endpoints, -0.404 ns, 5 hold buffers) and at
+fast (7 endpoints, -0.116 ns, 13 buffers), then ran the slew pass again.
+Sign-off read shift hold met at all three corners, but functional setup at
+-0.73173 ns on 48 endpoints, from u_dfe.u_fb.row_data[9] to row_sum[10],
+through fanout8165 (sg13g2_buf_1, 8 loads, 251 fF, 1.43 ns), a buffer that
+run 35 did not have and that now stood between fanout3504 and 8 of its
+former 9 loads. The trial's passes inserted it; which of them was not read.
+Since a pass in one mode may slow the other, shift-mode hold is now repaired
+only by delay cells at the failing pins (flow/savaii_eq/hold_delay.tcl).
+
+Run 40 took run 35's setup-repaired database (5_2_route_setup) through the
+passes that commit 7be3da1 puts into the chip's flow. The flow's own figures,
+each at the start and end of its pass, on its own extraction:
+
+.. table:: Trial run 40, pass by pass
+
+   ============================ ================================================= =============================================
+   pass                         before                                            result
+   ============================ ================================================= =============================================
+   useful skew, slow            setup -0.548 ns, 10 endpoints                     12 buffers on 3 leaf nets (update_product_i
+                                                                                  [11] and [13] to [19], capture_reach[0]);
+                                                                                  setup -0.199 ns, 1 endpoint
+   hold, fast, functional       hold -0.161 ns, 7 endpoints                       25 cells
+   shift hold, slow             hold -0.353 ns, 5 endpoints (wr_gray into its     8 delay cells; +0.095 ns
+                                synchronizer, overflow toggle)
+   shift hold, fast             hold -0.082 ns, 8 endpoints                       20 delay cells; +0.052 ns
+   slew (repair_design)         setup -0.229 ns, 2 endpoints                      18 cells
+   load, slow                   40 pins over their load limit                     23 buffers; 17 pad pins left alone
+   clock-pin slew, typical      0.184 ns at u_ring.u_access.response_data[2]      1 buffer
+   last setup, sizes, buffers   setup -0.061 ns, 6 endpoints (FB2 A_BM)           5 cells resized
+   load and slew, slow          19 slew violations, one a driver off the pads     1 buffer at _41494_/Y
+   ============================ ================================================= =============================================
+
+The first load pass also buffered the output pads' own pins, whose board load
+sign-off takes from the pads' tables, and stopped in detailed routing with
+DRT-0218 (a guide not connected to the design) on those nets; pads and nets
+to ports are now left alone. Sign-off's reads on the trial:
+
+.. table:: Sign-off on trial run 40 (slack, clocks, electrical only)
+
+   ================================ =================== ====================== =====================
+   item                             run 35              run 40 after last       run 40 after the
+                                                        setup pass              last load pass
+   ================================ =================== ====================== =====================
+   setup, slow, functional          -0.541 ns, 9 ep.    +0.0586 ns             +0.0586 ns
+   hold, worst of modes and corners -0.404 ns (shift)   +0.0438 ns             +0.0438 ns
+   shift hold, slow / typ / fast    -0.404 / -0.330 /   met                    met
+                                    -0.299 ns
+   clock-pin slew, typical          183 ps              met                    met
+   load, slow / typ / fast          23 / 9 / 5 pins     met                    met
+   slew, slow                       2 pins (2.721 ns)   2 pins (2.759 ns,      met
+                                                        _41494_/Y)
+   ================================ =================== ====================== =====================
+
+After the last setup pass and before its sizing, sign-off read -0.0607 ns on 6
+of FB2's A_BM pins, from u_dfe.u_fb.mem_row[2] through sg13g2_nand2_2
+_55030_ (188 fF of wire): run 35 met this path by +0.019 ns, and the trial's
+rerouting took the rest. The remaining items that sign-off printed as failing
+were the pending rows under which nothing failed any more.
+The trial's DRC, LVS, antennas and power are read in the run below, if it
+finished.

@@ -62,6 +62,12 @@ Runs
    ECO  savaii_eq routed, sign-off 644bcb0   -0.541 ns  -2.715 ns  -0.404 ns  n/a      6,144 77.5%        closure (18)
    36   savaii_eq global route     (19)      -2.570 ns  -333.5 ns  n/a        n/a      n/a   n/a          closure (19)
    37   savaii_eq clock tree       (19)      n/a        n/a        n/a        n/a      n/a   n/a          closure (19)
+   38   eq_mf     routed, sign-off 92c60e5   +0.258 ns  0          +0.048 ns  0        0     58.1%        closure (21)
+   ECO  eq_mf     routed, sign-off 92c60e5   +0.185 ns  0          +0.054 ns  0        0     58.5%        closure (21)
+   38   savaii_eq routed, sign-off 92c60e5   -0.541 ns  -2.715 ns  -0.404 ns  n/a      0     77.5%        closure (21)
+   ECO  savaii_eq routed, sign-off 92c60e5   -0.541 ns  -2.715 ns  -0.404 ns  n/a      0     77.5%        closure (21)
+   39   savaii_eq routed repair    (20)      -0.732 ns  -17.19 ns  +0.050 ns  n/a      n/a   n/a          closure (20)
+   40   savaii_eq routed repair    (20)      +0.059 ns  0          +0.044 ns  n/a      n/a   n/a          closure (20)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -120,6 +126,15 @@ grt-savaii_eq``: run 36 with a buffer beside each SRAM output with distant
 loads (the global-route repair's own figures, ending TNS), run 37 with the
 test clock muxes fed from earlier tree nodes, stopped after its tree; neither
 taken.
+(20) Trials on copies of run 35's routed chip in a working tree, pass by
+pass, judged by ``signoff run --only slack,clocks,electrical`` on the
+unfilled routed database (closure, "Routed repair passes, trial runs 39 and
+40"): run 39 repaired shift-mode hold with repair_timing and was not taken;
+run 40 is the pass sequence of commit 7be3da1, whose hold figure is the worst
+over both modes.
+(21) ``make signoff`` once from a clean clone, every level and both ECO
+levels, sign-off's figures (closure, "Full sign-off from a clean checkout,
+run 38"); the chip's databases equal run 35's byte for byte.
 
 .. table:: Model and bench runs
 

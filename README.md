@@ -22,119 +22,132 @@ routed partition of run 35 (`make picture-eq_mf`), with its six SRAMs and its
 ports on the west and east edges. doc/savaii_eq_dfe_density.png (`make
 density-picture`) maps the cell density of the DFE channel between the
 feedback macros on run 35, with the cells of the worst setup path marked
-(runs/run35_worst_path.txt, taken from sign-off's setup report).
+(runs/run35_worst_path.txt, taken from sign-off's setup report). Run 38
+rebuilt both levels' final databases byte for byte equal to run 35's, so the
+pictures show run 38's layout too.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen. The partition and its
 ECO are signed off; the chip and the chip-level ECO are not.
 
-All figures below come from run 35: both levels and both ECO levels built
-from empty build folders in one checkout of the flow of commit 644bcb0 (the
-partition and its ECO at a2d6a08, whose partition files are the same), with
-make goals run one after another and side by side in that checkout (runs/
-closure.rst, "Release checkout, run 35"). `make signoff` itself, one command
-from a clean checkout to every verdict, has not been run end to end: its
-items were run as their own make goals, and the chip's routed repair was
-finished by hand after a script fix (commit 644bcb0) with the stages before
-it kept.
+All figures below come from run 38: `make signoff` run once, from a clean
+clone of commit 92c60e5 with an empty build folder, `NUM_CORES` fixed per
+item by mk/signoff.mk. It built both levels to GDS, built both ECO levels,
+ran `signoff run` at all four levels, the own checks and `make handoff`, in
+3 h 10 min (runs/closure.rst, "Full sign-off from a clean checkout, run 38").
+Its chip figures equal those of run 35, the release checkout before it. Two
+own items of that run were run again on its outputs, as said below.
 
-- The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed, `make
-  signoff-eq_mf`), with the figures of the frozen run 27: setup +0.258 ns,
-  hold +0.048 ns. Its register skew of 0.675 ns at slow is over the
-  specification's 0.4 ns target (`make check-targets-eq_mf`, in
-  signoff/pending).
-- The tap-window ECO on it (`make eco-views-eq_mf fill-eq_mf_eco`) added 400
-  cells, resized one, moved none and rerouted 825 nets (sign-off's figures),
-  kept outline, pins, macros, grid and LEF, and its sign-off ends **SIGNOFF
-  PASS** (29 checks, `make signoff-eq_mf_eco`): setup +0.185 ns, hold
-  +0.054 ns.
-- The chip `savaii_eq` passes 25 checks, DRC, LVS, antennas, IR drop, power,
-  levels and gate-level simulation among them. Its sign-off read FAIL on rtl
-  and on two pending rows that no longer failed (port skew, now met); with
-  signoff/pending as committed here the open items are setup -0.541 ns at
-  slow (9 endpoints, the DFE's update product), shift-mode hold -0.404 ns
-  (5 endpoints, the receive FIFO's write pointer into its synchronizer), one
-  clock pin at 183 ps of slew at typical against 150, and the electrical
-  rows (2 pins of slew, 23 pins of load, FB2's read data the worst), and two
-  'tool:' rows (below).
-- The chip-level ECO (`make eco-savaii_eq`) keeps the chip's database whole
-  and reads the ECO partition's views. Its sign-off (SIGNOFF FAIL, 21
-  passed) shows the chip's own open items; its frozen check refuses a final
-  database equal to its start, and its levels and lvs checks find no
-  sign-off of the partition under the macro's name eq_mf, since the ECO
-  partition's is named eq_mf_eco ('tool:' rows below). With the partition
-  then checked flat inside it, DRC reports 6,144 metal1_pin off-grid markers
-  inside the partition's outline, which neither the partition's own DRC nor
-  the frozen chip's reports; this is open and has not been read further.
+- The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed, and again
+  with `--release`): setup +0.258 ns, hold +0.048 ns. Its register skew of
+  0.675 ns at slow is over the specification's 0.4 ns target (`make
+  check-targets-eq_mf`, in signoff/pending).
+- The tap-window ECO on it added 400 cells, resized one, moved none and
+  rerouted 825 nets (sign-off's figures), kept outline, pins, macros, grid and
+  LEF, and its sign-off ends **SIGNOFF PASS** (29 checks, and again with
+  `--release`): setup +0.185 ns, hold +0.054 ns.
+- The chip `savaii_eq` ends **SIGNOFF OPEN**: 26 checks passed (DRC, LVS,
+  antennas, IR drop, power, levels and gate-level simulation among them), and
+  every failing item stands in signoff/pending: setup -0.541 ns at slow (9
+  endpoints, the DFE's update product), shift-mode hold -0.404 ns (5
+  endpoints, the receive FIFO's write pointer into its synchronizer), one
+  clock pin at 183 ps of slew at typical against 150, 2 pins of slew and 23
+  of load at slow (FB2's read data the worst), and two 'tool:' rows (below).
+- The chip-level ECO keeps the chip's database whole and reads the ECO
+  partition's views. Its frozen, levels, LVS and DRC checks now pass (the
+  partition ECO's sign-off is found, and the frozen start is the frozen
+  chip's last layout stage). Its sign-off in run 38 read SIGNOFF FAIL with 24
+  checks passed, on the chip's own open items and on two rows of this
+  repository that run 38 showed stale: a pending DRC row under which nothing
+  failed any more, and a recorded power figure (65.96 mW, taken while the
+  partition was left out) against the 136.52 mW now measured. Both are
+  corrected at this commit; see the last paragraph of this section.
+- `make handoff` wrote the views of all four levels (GDS, LEF, Liberty and
+  SPEF per corner, netlist, SDC per mode; 44 files) with a manifest naming
+  commit 92c60e5.
 
-**Release 1.0** is marked at commit 2262e85 for the partition and its ECO:
-in run 35, `signoff run signoff/eq_mf.toml --release` and `signoff run
-signoff/eq_mf_eco.toml --release` (the latter from the patched tree, made at
-a2d6a08, whose partition files are the same, and where the lock check has
-no lock to compare and reads N/A) each ended SIGNOFF PASS
+**Release 1.0** is marked at commit 92c60e5 for the partition and its ECO:
+in run 38, `signoff run signoff/eq_mf.toml --release` and `signoff run
+signoff/eq_mf_eco.toml --release` (the latter from the patched tree, where
+the lock check has no lock to compare and reads N/A) each ended SIGNOFF PASS
 with 29 checks, on the databases whose figures the table gives. `signoff run
 --release` cannot pass at the chip or the chip-level ECO, which have open
-items. An earlier mark at commit 242797f covered the partition alone.
+items. Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
 
-| target | specification | measured, run 35 |
+| target | specification | measured, run 38 |
 |---|---|---|
 | core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; eq_mf ECO +0.185 ns; chip -0.541 ns (9 of 8,799 endpoints) |
 | hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; eq_mf ECO +0.054 ns; chip +0.052 ns in the functional mode |
 | shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.48 ns, hold -0.404 ns at slow (5 endpoints) |
 | reset recovery | met | met at both levels |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf +1.421 and +1.457 ns, chip +0.724 (FB2) to +1.572 ns at slow (`make sram-read-slack-*`) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf +1.232 (u_dl1) to +1.457 ns; chip +0.724 (FB2) to +1.572 ns at slow (`make sram-read-slack-*`) |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench) |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB (signoff bench) |
-| bench runs | all pass | 15 of 15 (chip), 13 of 13 (eq_mf), 17 of 17 (chip ECO) |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | chip 99.2% lines, 97.9% branches, mutants 93.3% and 95%; passed at every level |
-| gate-level simulation | passes | 20 of 20 (chip), 24 of 24 (chip ECO) |
+| bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at every level |
+| gate-level simulation | passes | passed at every level |
 | scan shift on the routed netlists | every chain flushes | 8 chains of 824 to 826 cycles, 256 bits each, none wrong (`make scan-shift-routed`) |
-| four-state reset simulation | no control output unknown after reset | passes; EQ_SOFT known in all 54 symbols with OUT_VALID (`make reset-sim`) |
+| four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
 | clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.675 ns slow, 0.429 ns fast; chip 1.507 ns slow, 0.970 ns fast, 1.507 ns across the levels (`make check-targets`, misses) |
 | clock-pin slew, typical | 150 ps | chip 183 ps at one pin (miss); eq_mf met |
-| shift-mode port skew | 1.5 ns | chip met (1.398 ns) |
+| shift-mode port skew | 1.5 ns | met |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.22%; chip 1.91% |
-| DRC, LVS, antennas | clean | clean at both levels, with the partition's and the chip's fill; the chip ECO 6,144 DRC markers inside the partition (open) |
-| equivalence, crossings, structure, constraints | pass | pass at both levels; chip rtl open on 36 registers as a 'tool:' row |
-| flat timing | met | func setup -0.261 ns at slow, shift hold -0.318 ns at fast, func hold met (`make flat-timing`, miss) |
+| power | (reported) | eq_mf 70.11 mW, eq_mf ECO 70.57 mW, chip 136.07 mW, chip ECO 136.52 mW |
+| DRC, LVS, antennas | clean | clean at all four levels, with the partition's and the chip's fill |
+| equivalence, crossings, structure, constraints | pass | pass at all levels; chip rtl open on 36 registers as a 'tool:' row |
+| flat timing | met | func setup -0.541 ns at slow, shift hold -0.299 ns at fast, func hold +0.052 ns (`make flat-timing`, miss) |
+
+Own items of run 38 and what was run again:
+
+- `sram-read-slack-savaii_eq` failed in run 38 because it ran beside the chip's
+  sign-off, whose layout it reads, before that layout was written; run again
+  on run 38's outputs once the sign-off had ended, it passed (all 5 read
+  paths, FB2 +0.724 ns the least). It now runs in the last wave.
+- `flat-timing` failed in run 38 on the same paths and on 49 drivers whose
+  loads the flow's SPEF leaves out. It now reads both levels' sign-off
+  netlists and parasitics (commit 7ee225b); run on run 38's sign-off outputs
+  it read exactly sign-off's figures (the table above) and no unannotated
+  load.
+- `check-targets-eq_mf` and `check-targets-savaii_eq` failed on clock skew
+  only, as listed in signoff/pending; all other items passed.
+
+**After run 38.** Commit 7be3da1 adds scripted passes to the chip's routed
+repair: useful skew on registers that miss setup while their outputs have
+slack to spare, shift-mode hold by delay cells at the failing pins, a buffer
+beside each driver over its load or slew limit, a clock buffer beside a
+register whose clock pin is over 140 ps, and a last setup pass. Trial run 40
+ran them on a copy of run 35's routed chip (not a clean run): before its
+final stage, sign-off read setup +0.059 ns, hold +0.044 ns, shift hold met at
+every corner, and every clock-slew, load and slew item met. After the final
+stage (legalization, antenna diodes, fill) setup read -0.057 ns on one
+endpoint (u_seq.seq_slot[3] to u_dfe.u_fb.mem_men). The chip and its ECO
+have not been rebuilt with these passes by `make signoff`; that is the next
+run. The pending rows for the chip's timing and electrical items therefore
+still give run 38's figures. The chip ECO's two stale rows are corrected here:
+the DRC row is removed, and runs/signoff.csv holds the chip ECO's figures as
+recorded by a second sign-off of run 38's chip ECO with `--record` (see the
+run record).
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Chip setup at slow: -0.541 ns on the DFE's 8 x 12-bit update product
-  (last_sample to update_product_i), 9 endpoints; the routed repair sized
-  down to -0.443 ns on its own extraction.
-- Chip shift-mode hold from the receive FIFO's write pointer into its
-  synchronizer's first stage (-0.404 ns at slow), a pair that the flow times
-  only as a crossing, without hold.
-- Chip clock skew (1.507 ns at slow) and the partition's (0.675 ns); one
-  clock pin at 183 ps of slew.
-- Electrical: FB2's read data pins load 102 to 129 fF against the SRAM's
-  64 fF, and 2 slew misses; a buffer beside each SRAM output (trial run 36)
-  cost 1.7 ns of setup at global routing and was dropped.
-- Flat timing: the same setup and shift-hold paths, and 49 drivers whose
-  loads the flow's SPEF leaves out.
+- Chip setup at slow (-0.541 ns in run 38, the DFE's update product),
+  shift-mode hold (-0.404 ns), clock-pin slew (183 ps) and the load and slew
+  items: met in trial run 40 before its final stage, with setup -0.057 ns on
+  one endpoint after it; not yet in a full run.
+- Chip clock skew (1.507 ns at slow) and the partition's (0.675 ns).
 - 'tool:' rows, each with the check that stands in:
-  `savaii_eq:routing:top_layer` counts the pads' own TopMetal2 pins (`make
-  signal-layers`: 37,190 of 37,246 routed signal nets on Metal5 and below,
-  the rest pad pins); `savaii_eq:rtl:registers` reads 36 DFE tap-update
+  `savaii_eq:routing:top_layer` (and the ECO's) counts the pads' own
+  TopMetal2 pins (`make signal-layers`: no router wire of a signal net above
+  Metal5); `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE tap-update
   registers as differing from the RTL behind the Booth-mapped products (`make
   equiv-dfe-update` proves all 36 equal to the RTL on the synthesized
-  netlist, and equiv ties that netlist to the final one);
-  `savaii_eq_eco:frozen:run` refuses a final database that equals its start,
-  which the chip ECO keeps by design (a byte comparison stands in);
-  `savaii_eq_eco:lvs:inside/eq_mf` and `savaii_eq_eco:levels:eq_mf` do not
-  take the ECO partition's passing sign-off as the macro's (that sign-off's
-  own DRC and LVS, and its --release run, stand in).
-- The chip ECO's DRC markers inside the partition (above), and its power
-  figure (65.96 mW), which leaves out the partition for the same reason.
-- `make handoff` wrote the views of both frozen levels in run 35 (GDS, LEF,
-  Liberty and SPEF per corner, netlist, SDC per mode) and then stopped at
-  the partition's ECO: its sign-off, run from the patched tree with the work
-  folder outside it, lists no database among its inputs, so scripts/
-  handoff.py cannot tie the parasitics to the database and writes no
-  manifest.
+  netlist, and equiv ties that netlist to the final one).
+- Weaknesses found by reading, not yet acted on: the slew pass
+  (flow/eco_design.tcl) puts a buffer in front of an input pin that is over
+  its slew limit, which in runs 35 and 38 put buffers in front of FB2's clock
+  pin and in front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose
+  protection then applies to the buffer's short net.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
@@ -208,7 +221,7 @@ and on the chip's synthesized netlist, and the four-state reset simulation.
 | `make eco-src`, `make eco-lint` | the patched copy of the tree for the tap-window ECO, and its lint |
 | `make eco-views-eq_mf`, `make signoff-eq_mf_eco` | the ECO on a copy of the frozen partition database, and its sign-off |
 | `make eco-savaii_eq`, `make signoff-savaii_eq_eco` | the chip on the ECO partition's views, and its sign-off |
-| `make signoff` | every level built and signed off, with the own checks, summary in build/signoff/summary.txt |
+| `make signoff` | every level built and signed off, with the own checks and the hand-off, in four waves of items run side by side with fixed thread counts (mk/signoff.mk); summary in build/signoff/summary.txt |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder with a manifest |
 | `make check-maps`, `make signal-layers` | pad list and ring map against the netlist and decoder; signal wires up to Metal5 |
 
