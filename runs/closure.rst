@@ -675,8 +675,12 @@ removed, resized or moved and no net rerouted. The chip ECO's sign-off then
 failed on two rows of the repository only: the pending DRC row under which
 nothing failed, and the record's power figure, 65.958 mW in runs/signoff.csv
 (recorded in run 35 with the partition left out) against 136.52 mW measured.
-The row is removed and the record was taken again by a second sign-off of
-run 38's chip ECO with ``--record`` (below).
+The row is removed and the record was taken again: a second sign-off of run
+38's chip ECO, from its patched tree with the pending rows of commit 8b43659
+and ``--record``, ended SIGNOFF OPEN with 25 checks passed (open: rtl,
+routing, slack, clocks and electrical, each under a pending row) and wrote
+power_mw 136.523 for savaii_eq_eco into runs/signoff.csv, its only changed
+row.
 
 ``signoff run --release`` passed on run 38 at eq_mf (29 checks) and, from the
 patched tree, at eq_mf_eco (29 checks, lock N/A there). make handoff wrote

@@ -52,7 +52,7 @@ savaii_eq_eco,exceptions,17
 savaii_eq_eco,hold_slack_ns,-0.403522
 savaii_eq_eco,max_delays_ns,200.909
 savaii_eq_eco,period_ns,7.2727
-savaii_eq_eco,power_mw,65.9583
+savaii_eq_eco,power_mw,136.523
 savaii_eq_eco,setup_slack_ns,-0.540709
 savaii_eq_eco,synth_cells,36222
 savaii_eq_eco,timed_endpoints,29859

@@ -98,6 +98,10 @@ items. Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
 | equivalence, crossings, structure, constraints | pass | pass at all levels; chip rtl open on 36 registers as a 'tool:' row |
 | flat timing | met | func setup -0.541 ns at slow, shift hold -0.299 ns at fast, func hold +0.052 ns (`make flat-timing`, miss) |
 
+The chip ECO's timing, clock, electrical and layout figures are the chip's,
+since it keeps the chip's database; its IR drop (1.92%) and power (136.52 mW)
+include the ECO partition.
+
 Own items of run 38 and what was run again:
 
 - `sram-read-slack-savaii_eq` failed in run 38 because it ran beside the chip's
@@ -125,9 +129,9 @@ endpoint (u_seq.seq_slot[3] to u_dfe.u_fb.mem_men). The chip and its ECO
 have not been rebuilt with these passes by `make signoff`; that is the next
 run. The pending rows for the chip's timing and electrical items therefore
 still give run 38's figures. The chip ECO's two stale rows are corrected here:
-the DRC row is removed, and runs/signoff.csv holds the chip ECO's figures as
-recorded by a second sign-off of run 38's chip ECO with `--record` (see the
-run record).
+the DRC row is removed, and runs/signoff.csv holds the chip ECO's power as
+recorded by a second sign-off of run 38's chip ECO with `--record`, which
+ended **SIGNOFF OPEN** with 25 checks passed and every failure pending.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
