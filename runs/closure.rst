@@ -756,5 +756,31 @@ of FB2's A_BM pins, from u_dfe.u_fb.mem_row[2] through sg13g2_nand2_2
 _55030_ (188 fF of wire): run 35 met this path by +0.019 ns, and the trial's
 rerouting took the rest. The remaining items that sign-off printed as failing
 were the pending rows under which nothing failed any more.
-The trial's DRC, LVS, antennas and power are read in the run below, if it
-finished.
+Run 40 then went through the chip's final stage (legalization, antenna
+repair, fill cells, GDS, seal ring and chip fill, ``make
+build/flow/savaii_eq/final.done`` after the ECO stage's key was written
+anew) and a full ``signoff run`` at ``-j 3``, beside run 38's last wave.
+After the final stage setup read -0.056958 ns at slow on one endpoint, from
+u_seq.seq_slot[3] to u_dfe.u_fb.mem_men: seq_slot[3] (sg13g2_sdfrbpq_2)
+drives 490 fF at 1.24 ns, and the path had at least +0.059 ns before the
+stage. Hold (+0.022 ns, the worst over both modes), shift-mode hold,
+clock-pin slew, load and slew stayed met;
+antenna, power, IR drop, gate-level simulation, equiv, crossings and the
+other layout checks passed. That sign-off printed no verdict line, and no
+cause was found; its power figure (66.02 mW) leaves out the partition. Its LVS, levels, DRC and rtl items
+had run with no sign-off of the partition in the trial's build folder: LVS
+stopped with 'nothing shows that this macro is clean', DRC checked the
+partition flat and read only the 6,144 metal1_pin off-grid markers in the
+SRAM cells (as for the chip ECO of run 35), and rtl read 1,116 registers as
+differing, with 20 registers of the final netlist and 49 of the RTL
+unpaired. With run 35's partition report copied into place (its GDS is the
+one the trial read), ``--only lvs,levels`` passed (24 and 1 items) and
+``--only rtl`` read the same 36 registers as runs 35 and 38 and nothing else
+(261 s).
+
+Run 41 repeated run 40's last setup pass at a margin of 0.2 ns, to leave
+room for the final stage. With 26 endpoints under the margin, repair_timing
+stopped with RSZ-0074 ('Failed to build tree from global routes') on
+u_dfe.u_fb.capture_row[2] while buffering: a routed database keeps no global
+routes for the nets that it buffers. The change was not taken, and the
+post-final-stage miss stays open.

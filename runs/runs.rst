@@ -68,6 +68,8 @@ Runs
    ECO  savaii_eq routed, sign-off 92c60e5   -0.541 ns  -2.715 ns  -0.404 ns  n/a      0     77.5%        closure (21)
    39   savaii_eq routed repair    (20)      -0.732 ns  -17.19 ns  +0.050 ns  n/a      n/a   n/a          closure (20)
    40   savaii_eq routed repair    (20)      +0.059 ns  0          +0.044 ns  n/a      n/a   n/a          closure (20)
+   40   savaii_eq routed, final    (20)      -0.057 ns  -0.057 ns  +0.022 ns  n/a      (22)  n/a          closure (20)
+   41   savaii_eq routed repair    (20)      n/a        n/a        n/a        n/a      n/a   n/a          closure (20)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -132,6 +134,9 @@ unfilled routed database (closure, "Routed repair passes, trial runs 39 and
 40"): run 39 repaired shift-mode hold with repair_timing and was not taken;
 run 40 is the pass sequence of commit 7be3da1, whose hold figure is the worst
 over both modes.
+(22) DRC checked the partition flat, for want of its sign-off in the trial's
+build folder: only the 6,144 off-grid shapes of the kit's SRAM cells inside
+it were marked.
 (21) ``make signoff`` once from a clean clone, every level and both ECO
 levels, sign-off's figures (closure, "Full sign-off from a clean checkout,
 run 38"); the chip's databases equal run 35's byte for byte.
