@@ -108,7 +108,13 @@ slew, port skew and electrical), and its frozen check was refused (E17).
 release checkout, the partition's ECO sign-off passed again (29 checks, the
 same setup and hold figures), and the chip ECO's sign-off had the frozen
 chip's open items of that run, with its frozen check and the lvs of the
-partition inside it refused (Closure runs, Chip sign-off of run 35).
+partition inside it refused (Closure runs, Chip sign-off of run 35). In run
+38, one ``make signoff`` from a clean checkout, the partition's ECO sign-off
+passed again (29 checks, and with ``--release``), and the chip ECO's frozen,
+levels, LVS and DRC checks passed once its sign-off ran with its inputs
+inside the patched tree and the frozen chip's last layout stage as start;
+it has the frozen chip's open items and nothing else (Closure runs, Full
+sign-off from a clean checkout, run 38).
 
 Most window writes in runs window and window_reset are made with RX_CLK
 stopped between two samples. Each run also makes one write with RX_CLK

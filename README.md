@@ -35,7 +35,7 @@ All figures below come from run 38: `make signoff` run once, from a clean
 clone of commit 92c60e5 with an empty build folder, `NUM_CORES` fixed per
 item by mk/signoff.mk. It built both levels to GDS, built both ECO levels,
 ran `signoff run` at all four levels, the own checks and `make handoff`, in
-3 h 10 min (runs/closure.rst, "Full sign-off from a clean checkout, run 38").
+3 h 09 min (runs/closure.rst, "Full sign-off from a clean checkout, run 38").
 Its chip figures equal those of run 35, the release checkout before it. Two
 own items of that run were run again on its outputs, as said below.
 
