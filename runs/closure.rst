@@ -782,5 +782,13 @@ Run 41 repeated run 40's last setup pass at a margin of 0.2 ns, to leave
 room for the final stage. With 26 endpoints under the margin, repair_timing
 stopped with RSZ-0074 ('Failed to build tree from global routes') on
 u_dfe.u_fb.capture_row[2] while buffering: a routed database keeps no global
-routes for the nets that it buffers. The change was not taken, and the
-post-final-stage miss stays open.
+routes for the nets that it buffers. The change was not taken.
+
+Run 42 ran the last setup pass (0.05 ns margin, sizes and buffers) once more
+on run 40's database after its antenna repair: the flow's extraction read the
+same -0.057 ns on one endpoint, the pass resized 2 instances, and sign-off
+``--only slack`` on the unfilled result read setup +0.058201 ns and hold
++0.02188 ns, the slack item failing only on the pending rows under which
+nothing failed. The chip's final stage now runs that pass after the
+antenna repair and then the antenna repair again; the antenna repair, fill
+and the rest of sign-off after it were not run in the trial.

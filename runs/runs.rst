@@ -70,6 +70,7 @@ Runs
    40   savaii_eq routed repair    (20)      +0.059 ns  0          +0.044 ns  n/a      n/a   n/a          closure (20)
    40   savaii_eq routed, final    (20)      -0.057 ns  -0.057 ns  +0.022 ns  n/a      (22)  n/a          closure (20)
    41   savaii_eq routed repair    (20)      n/a        n/a        n/a        n/a      n/a   n/a          closure (20)
+   42   savaii_eq routed repair    (20)      +0.058 ns  0          +0.022 ns  n/a      n/a   n/a          closure (20)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing

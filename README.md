@@ -129,7 +129,10 @@ endpoint (u_seq.seq_slot[3] to u_dfe.u_fb.mem_men), hold +0.022 ns, and the
 rest stayed met; LVS, antennas, IR drop, gate-level simulation and equiv
 passed, and rtl read only the 36 registers of the 'tool:' row. A last setup
 pass at 0.2 ns margin to absorb the final stage (trial run 41) stopped with
-RSZ-0074 and was not taken. The chip and its ECO have not been rebuilt with
+RSZ-0074 and was not taken; the same pass at 0.05 ns run once more after the
+antenna repair (trial run 42) read setup +0.058 ns and hold +0.022 ns at
+sign-off's slack check, so the final stage now runs it there, followed by
+the antenna repair again (not yet run through fill and full sign-off). The chip and its ECO have not been rebuilt with
 these passes by `make signoff`; that is the next run. The pending rows for the chip's timing and electrical items therefore
 still give run 38's figures. The chip ECO's two stale rows are corrected here:
 the DRC row is removed, and runs/signoff.csv holds the chip ECO's power as
@@ -141,7 +144,8 @@ Open items, each also in signoff/pending or runs/ where it applies:
 - Chip setup at slow (-0.541 ns in run 38, the DFE's update product),
   shift-mode hold (-0.404 ns), clock-pin slew (183 ps) and the load and slew
   items: met in trial run 40 except setup, -0.057 ns on one endpoint after
-  the final stage (a 490 fF register output); not yet in a full run.
+  the final stage (a 490 fF register output), which trial run 42 met with a
+  setup pass after the antenna repair; not yet in a full run.
 - Chip clock skew (1.507 ns at slow) and the partition's (0.675 ns).
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the pads' own
