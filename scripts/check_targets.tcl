@@ -31,14 +31,25 @@ set odb [result $::env(CHECK_ODB)]
 read_db $odb
 puts "checking $block_name clocks in $::env(CHECK_ODB) at the $check_corner corner"
 
-# parasitics come from the level's own extraction beside its database
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? [result $::env(CHECK_SPEF)] : "[file rootname $odb].spef"}]
-check "parasitics" [file readable $spef] $spef
-if {![file readable $spef]} {
-  puts "check_targets: $failures checks failed"
-  exit 1
+# parasitics come from the level's own extraction beside its database; a
+# database before detailed routing is measured on the flow's estimate instead
+# (CHECK_ESTIMATE=placement or global_routing), which the verdict says
+if {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) ne ""} {
+  if {$::env(CHECK_ESTIMATE) ni {placement global_routing}} {
+    error "check_targets: CHECK_ESTIMATE is placement or global_routing, not $::env(CHECK_ESTIMATE)"
+  }
+  source flow/wire_rc.tcl
+  estimate_parasitics -$::env(CHECK_ESTIMATE)
+  check "parasitics" 0 "estimated ($::env(CHECK_ESTIMATE)), no verdict on a routed layout"
+} else {
+  set spef [expr {[info exists ::env(CHECK_SPEF)] ? [result $::env(CHECK_SPEF)] : "[file rootname $odb].spef"}]
+  check "parasitics" [file readable $spef] $spef
+  if {![file readable $spef]} {
+    puts "check_targets: $failures checks failed"
+    exit 1
+  }
+  read_spef $spef
 }
-read_spef $spef
 
 # functional clocks through the built tree, from the sign-off constraints
 # rather than the flow's own
@@ -88,6 +99,16 @@ proc window {sinks kind} {
   set times [lsort -real -index 1 [lsearch -all -inline -index 0 $sinks $kind]]
   return [list [lindex $times 0 1] [lindex $times end 1] [lindex $times 0 2] [lindex $times end 2] [llength $times]]
 }
+
+# every sink's insertion, one line each, for the records of tree changes
+set channel [open $::env(CHECK_OUT)/insertion_${block_name}_${check_corner}_sinks.txt w]
+dict for {clock members} $sinks {
+  foreach member [lsort -real -index 1 $members] {
+    lassign $member kind time name
+    puts $channel [format "%s %s %.4f %s" $clock $kind $time $name]
+  }
+}
+close $channel
 
 # Register skew is the spread of insertion over the registers of one clock.
 # Macros are reported beside it, because the read budget clocks them early on
