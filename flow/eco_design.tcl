@@ -41,25 +41,56 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 
 # a hold delay cell has no larger size, so repair_design leaves the slew at its
 # loads (u_dl3 A_DIN[31], partition run 26); each such load gets a buffer of
-# its own, which only adds delay to the hold path
+# its own, which only adds delay to the hold path.
+# Where a load pass follows (ECO_SLEW_AT_DRIVER), two kinds of load are left
+# out: an antenna diode, which protects the net it sits on, while a buffer
+# before it leaves the diode on the buffer's short net (ANTENNA_362 and
+# ANTENNA_363 at the chip in runs 35, 38 and 43), and a load whose driver is
+# itself over the limit, whose net is too long for that driver and which the
+# load pass buffers at the driver. With ECO_CLOCK_BUFFER a clock pin takes a
+# buffer of that cell on a net marked as clock, where FB2's A_CLK had
+# sg13g2_buf_2 in those runs. Both are off in the default flow and were set in
+# trial run 44.
 if {[info exists ::env(ECO_VIOLATORS_ONLY)]} {
   set report $::env(REPORTS_DIR)/eco_slew_after.rpt
   report_check_types -max_slew -violators > $report
   set stream [open $report]
   set index 0
+  set pins {}
   foreach line [split [read $stream] \n] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
-    set net [get_nets -of_objects $pin]
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pin \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name slew_buffer_$index -net_name slew_net_$index
-    puts "eco: slew buffer before $name"
-    incr index
+    lappend pins $name
   }
   close $stream
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[info exists ::env(ECO_SLEW_AT_DRIVER)] && [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      puts "eco: $name left alone, an antenna diode"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[info exists ::env(ECO_SLEW_AT_DRIVER)] && [llength $driver] == 1 && [get_full_name $driver] in $pins} {
+      puts "eco: $name left alone, its driver [get_full_name $driver] is over the limit itself"
+      continue
+    }
+    set cell sg13g2_buf_2
+    set clock [expr {[info exists ::env(ECO_CLOCK_BUFFER)] && [[$iterm getNet] getSigType] eq "CLOCK"}]
+    if {$clock} {
+      set cell $::env(ECO_CLOCK_BUFFER)
+    }
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name slew_buffer_$index -net_name slew_net_$index
+    if {$clock} {
+      [$iterm getNet] setSigType CLOCK
+    }
+    puts "eco: slew buffer $cell before $name"
+    incr index
+  }
 }
 detailed_placement
 foreach inst $kept {

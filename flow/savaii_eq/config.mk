@@ -100,6 +100,15 @@ export POST_CTS_TCL = flow/savaii_eq/cts.tcl
 export GATE_EARLY_LIMIT = 0.25
 # a tree net whose loads lie this far from its driver, in um, gets a repeater
 export CLOCK_LONG_NET = 600
+# regional trunks (cts.tcl), off in the default flow: trial run 44 set
+# CLOCK_TRUNKS=1 GATE_EARLY_LIMIT=0.1 on the make command line, with the slew
+# pass's ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SLEW_AT_DRIVER=1 (eco_design.tcl)
+export CLOCK_TRUNKS = 0
+# a repeater whose registers trail the median by more than this, in ns, is fed
+# through a trunk from an earlier tree node, and late repeaters within
+# CLOCK_TRUNK_RADIUS um of one another share a trunk
+export CLOCK_LATE_LIMIT = 0.15
+export CLOCK_TRUNK_RADIUS = 400
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl

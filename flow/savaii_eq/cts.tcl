@@ -10,13 +10,13 @@ estimate_parasitics -placement
 # tree nodes
 # the net of a buffer in CORE_CLK's ungated tree, with a free load, whose
 # arrival lies within a window and which is nearest to a point
-proc ::tree_node {target x y} {
+proc ::tree_node {target x y {exclude {}}} {
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_*core_clk* [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 7} continue
+    if {$net eq "NULL" || [llength [$net getITerms]] > 7 || [$net getName] in $exclude} continue
     set arrival [::arrival [get_pins [$inst getName]/X]]
     if {$arrival < $target - 0.15 || $arrival > $target + 0.05} continue
     set box [$inst getBBox]
@@ -27,6 +27,31 @@ proc ::tree_node {target x y} {
     }
   }
   return [list $best $best_distance]
+}
+
+# the net of a branch buffer (no leaf) in CORE_CLK's register tree, with a free
+# load, within a distance of a point, whose arrival is nearest to a time: a trunk's long wire
+# then stays as long as it was, and its registers move by the difference in
+# arrival between the nodes
+proc ::trunk_node {desired x y reach exclude} {
+  set best ""
+  set best_error 0
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_core_clk_regs$} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 7 || [$net getName] in $exclude} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance > $reach} continue
+    set error [expr {abs([::arrival [get_pins [$inst getName]/X]] - $desired)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance $best_error]
 }
 
 # gated branches
@@ -173,37 +198,52 @@ puts [format "partition clock: insertion %.3f to %.3f ns, registers' median %.3f
 # The tree builder legalizes a branch point that falls on the partition to its
 # far side. In run 29 clkbuf_7_65_0 then drove receive registers 1.26 mm away,
 # whose clock pins saw 1.13 ns of slew at typical. Such a net gets a buffer at
-# the centre of its loads, and its driver, now left with the long wire alone,
-# is upsized.
+# the centre of its loads, and its driver, now left with the long wire, is
+# upsized.
+# With CLOCK_TRUNKS set, only the loads that lie more than half of
+# CLOCK_LONG_NET from the driver move to the buffer, and near loads stay: in
+# runs 35, 38 and 43 the buffer took all loads of clkbuf_7_74_0, and a leaf
+# buffer 100 um from that driver was fed back from the buffer 1.1 mm west,
+# which clocked error_fb_shift[3] and capture_code[29] 1.2 ns after the median
+# register at slow.
+set trunks_on [expr {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS)}]
 set long_net [ord::microns_to_dbu $::env(CLOCK_LONG_NET)]
 set strong [[ord::get_db] findMaster sg13g2_buf_16]
 set repeaters 0
+set repeater_insts {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*core_clk* [$inst getName]]} continue
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} continue
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set loads {}
   set load_terms {}
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-    set box [[$iterm getInst] getBBox]
+    set load_box [[$iterm getInst] getBBox]
+    set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+    set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+    if {$trunks_on && abs($x - $driver_x) + abs($y - $driver_y) < $long_net / 2} continue
     lappend load_terms $iterm
     lappend loads [get_pins [$iterm getName]]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
   }
   if {![llength $loads]} continue
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set box [$inst getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
   if {$distance < $long_net} continue
+  set name clock_repeater_$repeaters
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+    -buffer_name $name -net_name clock_repeater_net_$repeaters
   [[lindex $load_terms 0] getNet] setSigType CLOCK
+  lappend repeater_insts [[lindex $load_terms 0] getNet]
   $inst swapMaster $strong
   puts [format "long leaf net %s: %d loads %.0f um from %s" [$net getName] [llength $loads] \
     [ord::dbu_to_microns $distance] [$inst getName]]
@@ -212,6 +252,183 @@ foreach inst [$block getInsts] {
 if {$repeaters} {
   detailed_placement
   estimate_parasitics -placement
+}
+
+# regional trunks (CLOCK_TRUNKS, trial run 44; not in the chip's default flow)
+if {$trunks_on} {
+# Repeaters' registers lie behind the long wire, later than the median register
+# by its delay (the receive unit's by 0.6 to 1.0 ns at this stage in run 35).
+# Each group of late repeaters within CLOCK_TRUNK_RADIUS of one another gets a
+# trunk buffer at their centre, which drives them over short wires and takes
+# its own input, over the one long wire, from a branch node of the register
+# tree that leads by their lateness. Each node feeds one trunk at most: in a
+# first version of trial run 44, nodes that drove several long wires clocked
+# their own registers 0.3 ns later.
+set arrivals [lsort -real [lmap pin [all_registers -clock CORE_CLK -clock_pins] {::arrival $pin}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+proc ::late_of {net median} {
+  set registers [lmap pin [::clock_sinks $net] {::arrival $pin}]
+  if {![llength $registers]} { return 0 }
+  return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $median}]
+}
+set late_repeaters {}
+foreach repeater_net $repeater_insts {
+  set late [::late_of $repeater_net $median]
+  if {$late <= $::env(CLOCK_LATE_LIMIT)} continue
+  set repeater [[$repeater_net getFirstOutput] getInst]
+  set box [$repeater getBBox]
+  lappend late_repeaters [list $repeater $late [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set radius [ord::microns_to_dbu $::env(CLOCK_TRUNK_RADIUS)]
+set groups {}
+foreach entry [lsort -real -decreasing -index 1 $late_repeaters] {
+  lassign $entry repeater late x y
+  set placed 0
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    lassign [lindex [lindex $groups $i] 0] - - seed_x seed_y
+    if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+      lset groups $i [concat [lindex $groups $i] [list $entry]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $entry]
+  }
+}
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set trunks {}
+set index 0
+foreach group $groups {
+  set xs [lmap entry $group {lindex $entry 2}]
+  set ys [lmap entry $group {lindex $entry 3}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set trunk [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  set trunk_net [odb::dbNet_create $block clock_trunk_net_$index]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm X] connect $trunk_net
+  set first_input ""
+  foreach entry $group {
+    set input [[lindex $entry 0] findITerm A]
+    set old [$input getNet]
+    if {$first_input eq ""} {
+      set first_input $old
+    }
+    $input disconnect
+    $input connect $trunk_net
+    if {[llength [$old getITerms]] == 1 && $old ne $first_input} {
+      set driver [[$old getFirstOutput] getInst]
+      puts "clock trunk $index: [$driver getName] left without load, removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
+  }
+  [$trunk findITerm A] connect $first_input
+  $trunk setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
+  $trunk setPlacementStatus PLACED
+  lappend trunks [list $trunk $first_input [llength $group]]
+  incr index
+}
+if {[llength $trunks]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+# Each trunk's long wire is driven by a tap buffer beside its tree node, so
+# that the node sees one short load: in a first version of trial run 44 a trunk
+# hung on a leaf of the macro tree put 0.7 pF on it and FB2's clock pin at
+# 3.7 ns of slew (global route, -2.11 ns of setup).
+# The first move is predicted from the trunk's place before it, the second
+# corrects it with the new wire in the estimate.
+set used {}
+set taps {}
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach pass {1 2} {
+foreach entry $trunks {
+  lassign $entry trunk first_input count
+  set trunk_net [[$trunk findITerm X] getNet]
+  set late [::late_of $trunk_net $median]
+  if {$pass > 1 && abs($late) <= $::env(CLOCK_LATE_LIMIT) / 2} continue
+  set box [$trunk getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[dict exists $taps [$trunk getName]]} {
+    set tap [dict get $taps [$trunk getName]]
+    set current [[$tap findITerm A] getNet]
+  } else {
+    set tap ""
+    set current [[$trunk findITerm A] getNet]
+  }
+  set current_driver [[$current getFirstOutput] getInst]
+  set driver_box [$current_driver getBBox]
+  set wire [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+  set target [expr {[::arrival [get_pins [$current_driver getName]/X]] - $late}]
+  lassign [::trunk_node $target $x $y [expr {$wire + [ord::microns_to_dbu 200]}] [concat $used [list [$current getName]]]] node distance error
+  if {$node ne "" && $error >= abs($late)} {
+    continue
+  }
+  if {$node eq ""} {
+    puts [format "clock trunk %s: %d repeaters, registers %.2f ns late, no tree node for %.3f ns" [$trunk getName] $count $late $target]
+    continue
+  }
+  if {$tap eq ""} {
+    set tap [odb::dbInst_create $block $tap_master [$trunk getName]_tap]
+    set tap_net [odb::dbNet_create $block [$trunk getName]_tap_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    set input [$trunk findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $tap_net
+    dict set taps [$trunk getName] $tap
+  } else {
+    set old $current
+    [$tap findITerm A] disconnect
+  }
+  [$tap findITerm A] connect $node
+  set node_box [[[$node getFirstOutput] getInst] getBBox]
+  $tap setLocation [$node_box xMin] [$node_box yMax]
+  $tap setPlacementStatus PLACED
+  lappend used [$node getName]
+  puts [format "clock trunk %s, pass %d: %d repeaters, registers %.2f ns late, tap on %s %.0f um away, was %.0f um" \
+    [$trunk getName] $pass $count $late [$node getName] [ord::dbu_to_microns $distance] [ord::dbu_to_microns $wire]]
+  if {[llength [$old getITerms]] == 1} {
+    set driver [[$old getFirstOutput] getInst]
+    puts "clock trunk [$trunk getName]: [$driver getName] left without load, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+  }
+}
+if {[llength $trunks]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set arrivals [lsort -real [lmap pin [all_registers -clock CORE_CLK -clock_pins] {::arrival $pin}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# gated branches once more, against the median of the finished tree: a gate
+# moved in the first pass chose its node against the median before the
+# partition's buffer and the trunks moved it
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+  set late [::late_of [[$gate findITerm GCLK] getNet] $median]
+  if {$late > -$::env(GATE_EARLY_LIMIT)} continue
+  set clock [$gate findITerm CLK]
+  set target [expr {[::arrival [get_pins [$gate getName]/CLK]] - $late}]
+  set box [$gate getBBox]
+  lassign [::tree_node $target [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] net distance
+  if {$net eq "" || $net eq [$clock getNet]} continue
+  $clock disconnect
+  $clock connect $net
+  incr moved
+  puts [format "clock gate %s, again: registers %.2f ns early, clock taken from %s %.0f um away" \
+    [$gate getName] [expr {-$late}] [$net getName] [ord::dbu_to_microns $distance]]
+}
+if {$moved} {
+  estimate_parasitics -placement
+}
 }
 
 repair_timing_helper
