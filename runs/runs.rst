@@ -71,6 +71,12 @@ Runs
    40   savaii_eq routed, final    (20)      -0.057 ns  -0.057 ns  +0.022 ns  n/a      (22)  n/a          closure (20)
    41   savaii_eq routed repair    (20)      n/a        n/a        n/a        n/a      n/a   n/a          closure (20)
    42   savaii_eq routed repair    (20)      +0.058 ns  0          +0.022 ns  n/a      n/a   n/a          closure (20)
+   43   eq_mf     routed, sign-off 82ed8c4   +0.258 ns  0          +0.048 ns  0        0     58.1%        closure (23)
+   ECO  eq_mf     routed, sign-off 82ed8c4   +0.185 ns  0          +0.054 ns  0        0     58.5%        closure (23)
+   43   savaii_eq routed, sign-off 82ed8c4   +0.058 ns  0          +0.032 ns  n/a      0     77.6%        closure (23)
+   ECO  savaii_eq routed, sign-off 82ed8c4   +0.058 ns  0          +0.032 ns  n/a      0     77.6%        closure (23)
+   44   savaii_eq clock tree       (24)      -0.354 ns  -6.0 ns    n/a        n/a      n/a   n/a          closure (24)
+   44   savaii_eq global route     (24)      -0.447 ns  -52.6 ns   -2.480 ns  211      n/a   n/a          closure (24)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -141,6 +147,16 @@ it were marked.
 (21) ``make signoff`` once from a clean clone, every level and both ECO
 levels, sign-off's figures (closure, "Full sign-off from a clean checkout,
 run 38"); the chip's databases equal run 35's byte for byte.
+(23) ``make signoff`` once from a clean clone of commit 82ed8c4, sign-off's
+figures; the chip's hold figure is the worst over both modes and all corners
+(shift mode at fast), and the partition's databases equal run 38's byte for
+byte (closure, "Full sign-off from a clean checkout, run 43").
+(24) Trial of the chip's regional clock trunks and the slew pass's load rules
+on run 35's placement in a working tree, with the switches of commit 32ff91a
+on and GATE_EARLY_LIMIT at 0.1 (closure, "Chip clock tree by regions, trial
+run 44");
+the figures are the flow's own repair lines, ending TNS, and the global
+route's overflow.
 
 .. table:: Model and bench runs
 

@@ -258,7 +258,8 @@ if {$repeaters} {
 if {$trunks_on} {
 # Repeaters' registers lie behind the long wire, later than the median register
 # by its delay (the receive unit's by 0.6 to 1.0 ns at this stage in run 35).
-# Each group of late repeaters within CLOCK_TRUNK_RADIUS of one another gets a
+# Each group of late repeaters within CLOCK_TRUNK_RADIUS of one another, eight
+# at most for the kit's fanout limit (trial run 44 put 11 on one trunk), gets a
 # trunk buffer at their centre, which drives them over short wires and takes
 # its own input, over the one long wire, from a branch node of the register
 # tree that leads by their lateness. Each node feeds one trunk at most: in a
@@ -286,7 +287,7 @@ foreach entry [lsort -real -decreasing -index 1 $late_repeaters] {
   set placed 0
   for {set i 0} {$i < [llength $groups]} {incr i} {
     lassign [lindex [lindex $groups $i] 0] - - seed_x seed_y
-    if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+    if {[llength [lindex $groups $i]] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
       lset groups $i [concat [lindex $groups $i] [list $entry]]
       set placed 1
       break

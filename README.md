@@ -14,74 +14,71 @@ and a 56-pad ring.
 
 ![Routed partition](doc/eq_mf_routed.png)
 
-The routed chip of run 35 (`make picture`): signal pads blue, supply pads
+The routed chip of run 43 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
 routed partition of run 35 (`make picture-eq_mf`), with its six SRAMs and its
-ports on the west and east edges. doc/savaii_eq_dfe_density.png (`make
-density-picture`) maps the cell density of the DFE channel between the
-feedback macros on run 35, with the cells of the worst setup path marked
-(runs/run35_worst_path.txt, taken from sign-off's setup report). Run 38
-rebuilt both levels' final databases byte for byte equal to run 35's, so the
-pictures show run 38's layout too.
+ports on the west and east edges; runs 38 and 43 rebuilt the partition byte
+for byte, so it shows their partition too. doc/savaii_eq_dfe_density.png
+(`make density-picture`) maps the cell density of the DFE channel between
+the feedback macros on run 43, the run that meets setup at the chip.
+runs/run35_worst_path.txt keeps the DFE path that missed setup in runs 35
+and 38, taken from sign-off's setup report.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen. The partition and its
-ECO are signed off; the chip and the chip-level ECO are not.
+ECO are signed off. The chip and the chip-level ECO end **SIGNOFF OPEN** with
+nothing open but two 'tool:' rows, and the project's own clock-skew target is
+missed at both levels.
 
-All figures below come from run 38: `make signoff` run once, from a clean
-clone of commit 92c60e5 with an empty build folder, `NUM_CORES` fixed per
+All figures below come from run 43: `make signoff` run once, from a clean
+clone of commit 82ed8c4 with an empty build folder, `NUM_CORES` fixed per
 item by mk/signoff.mk. It built both levels to GDS, built both ECO levels,
 ran `signoff run` at all four levels, the own checks and `make handoff`, in
-3 h 09 min (runs/closure.rst, "Full sign-off from a clean checkout, run 38").
-Its chip figures equal those of run 35, the release checkout before it. Two
-own items of that run were run again on its outputs, as said below.
+3 h 40 min (runs/closure.rst, "Full sign-off from a clean checkout, run
+43"). The partition's databases equal those of runs 35 and 38 byte for byte.
 
-- The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed, and again
-  with `--release`): setup +0.258 ns, hold +0.048 ns. Its register skew of
-  0.675 ns at slow is over the specification's 0.4 ns target (`make
-  check-targets-eq_mf`, in signoff/pending).
+- The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
+  +0.258 ns, hold +0.048 ns. Its register skew of 0.675 ns at slow is over the
+  specification's 0.4 ns target (`make check-targets-eq_mf`, in
+  signoff/pending with three attempts).
 - The tap-window ECO on it added 400 cells, resized one, moved none and
   rerouted 825 nets (sign-off's figures), kept outline, pins, macros, grid and
-  LEF, and its sign-off ends **SIGNOFF PASS** (29 checks, and again with
-  `--release`): setup +0.185 ns, hold +0.054 ns.
-- The chip `savaii_eq` ends **SIGNOFF OPEN**: 26 checks passed (DRC, LVS,
-  antennas, IR drop, power, levels and gate-level simulation among them), and
-  every failing item stands in signoff/pending: setup -0.541 ns at slow (9
-  endpoints, the DFE's update product), shift-mode hold -0.404 ns (5
-  endpoints, the receive FIFO's write pointer into its synchronizer), one
-  clock pin at 183 ps of slew at typical against 150, 2 pins of slew and 23
-  of load at slow (FB2's read data the worst), and two 'tool:' rows (below).
+  LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.185 ns,
+  hold +0.054 ns.
+- The chip `savaii_eq` met setup (+0.058 ns at slow), hold (+0.032 ns, shift
+  mode at fast, the worst over both modes and all corners), clock-pin slew,
+  load and slew in run 43. Its sign-off there read SIGNOFF FAIL only on rows
+  of this repository that the run made stale: the pending rows of those
+  items, under which nothing failed, and the record of run 35's slack. With
+  the rows removed and the record taken again by `signoff run --record` on
+  run 43's chip, it ends **SIGNOFF OPEN**: 28 checks passed (DRC, LVS,
+  antennas, IR drop, power, levels, crossings, equiv and gate-level
+  simulation among them), open only routing and rtl under their 'tool:'
+  rows (below).
 - The chip-level ECO keeps the chip's database whole and reads the ECO
-  partition's views. Its frozen, levels, LVS and DRC checks now pass (the
-  partition ECO's sign-off is found, and the frozen start is the frozen
-  chip's last layout stage). Its sign-off in run 38 read SIGNOFF FAIL with 24
-  checks passed, on the chip's own open items and on two rows of this
-  repository that run 38 showed stale: a pending DRC row under which nothing
-  failed any more, and a recorded power figure (65.96 mW, taken while the
-  partition was left out) against the 136.52 mW now measured. Both are
-  corrected at this commit; see the last paragraph of this section.
+  partition's views; frozen, levels, LVS and DRC pass, and with the same
+  rows and its own `--record` it ends **SIGNOFF OPEN** with 28 checks passed,
+  open only the same two 'tool:' rows.
 - `make handoff` wrote the views of all four levels (GDS, LEF, Liberty and
   SPEF per corner, netlist, SDC per mode; 44 files) with a manifest naming
-  commit 92c60e5.
+  commit 82ed8c4.
 
-**Release 1.0** is marked at commit 92c60e5 for the partition and its ECO:
-in run 38, `signoff run signoff/eq_mf.toml --release` and `signoff run
-signoff/eq_mf_eco.toml --release` (the latter from the patched tree, where
-the lock check has no lock to compare and reads N/A) each ended SIGNOFF PASS
-with 29 checks, on the databases whose figures the table gives. `signoff run
---release` cannot pass at the chip or the chip-level ECO, which have open
-items. Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
+**Release 1.0** is marked at commit 92c60e5 for the partition and its ECO
+(`signoff run --release` passed at eq_mf and eq_mf_eco in run 38, 29 checks
+each; run 43 rebuilt the same partition databases). `signoff run --release`
+cannot pass at the chip or the chip-level ECO while 'tool:' rows are open.
+Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
 
-| target | specification | measured, run 38 |
+| target | specification | measured, run 43 |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; eq_mf ECO +0.185 ns; chip -0.541 ns (9 of 8,799 endpoints) |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; eq_mf ECO +0.054 ns; chip +0.052 ns in the functional mode |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.48 ns, hold -0.404 ns at slow (5 endpoints) |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; eq_mf ECO +0.185 ns; chip +0.058 ns |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; eq_mf ECO +0.054 ns; chip +0.053 ns in the functional mode |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.33 ns at slow, hold +0.032 ns at fast |
 | reset recovery | met | met at both levels |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf +1.232 (u_dl1) to +1.457 ns; chip +0.724 (FB2) to +1.572 ns at slow (`make sram-read-slack-*`) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf +1.232 (u_dl1) to +1.457 ns; chip +0.730 (FB2) to +1.573 ns at slow (`make sram-read-slack-*`) |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench) |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB (signoff bench) |
 | bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at every level |
@@ -89,76 +86,52 @@ items. Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
 | scan shift on the routed netlists | every chain flushes | 8 chains of 824 to 826 cycles, 256 bits each, none wrong (`make scan-shift-routed`) |
 | four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.675 ns slow, 0.429 ns fast; chip 1.507 ns slow, 0.970 ns fast, 1.507 ns across the levels (`make check-targets`, misses) |
-| clock-pin slew, typical | 150 ps | chip 183 ps at one pin (miss); eq_mf met |
-| shift-mode port skew | 1.5 ns | met |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.675 ns slow, 0.429 ns fast; chip 1.483 ns slow, 0.952 ns fast, 1.483 ns across the levels (`make check-targets`, misses) |
+| clock-pin slew, typical | 150 ps | chip 139.6 ps; eq_mf met |
+| shift-mode port skew | 1.5 ns | chip 1.397 ns, met |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.22%; chip 1.91% |
-| power | (reported) | eq_mf 70.11 mW, eq_mf ECO 70.57 mW, chip 136.07 mW, chip ECO 136.52 mW |
+| power | (reported) | eq_mf 70.11 mW, eq_mf ECO 70.57 mW, chip 136.13 mW, chip ECO 136.58 mW |
 | DRC, LVS, antennas | clean | clean at all four levels, with the partition's and the chip's fill |
 | equivalence, crossings, structure, constraints | pass | pass at all levels; chip rtl open on 36 registers as a 'tool:' row |
-| flat timing | met | func setup -0.541 ns at slow, shift hold -0.299 ns at fast, func hold +0.052 ns (`make flat-timing`, miss) |
+| flat timing | met | func setup +0.058 ns at slow, func hold +0.053 ns at fast, shift hold +0.032 ns at fast (`make flat-timing`, both levels' sign-off netlists and parasitics) |
 
 The chip ECO's timing, clock, electrical and layout figures are the chip's,
-since it keeps the chip's database; its IR drop (1.92%) and power (136.52 mW)
+since it keeps the chip's database; its IR drop (1.92%) and power (136.58 mW)
 include the ECO partition.
 
-Own items of run 38 and what was run again:
-
-- `sram-read-slack-savaii_eq` failed in run 38 because it ran beside the chip's
-  sign-off, whose layout it reads, before that layout was written; run again
-  on run 38's outputs once the sign-off had ended, it passed (all 5 read
-  paths, FB2 +0.724 ns the least). It now runs in the last wave.
-- `flat-timing` failed in run 38 on the same paths and on 49 drivers whose
-  loads the flow's SPEF leaves out. It now reads both levels' sign-off
-  netlists and parasitics (commit 7ee225b); run on run 38's sign-off outputs
-  it read exactly sign-off's figures (the table above) and no unannotated
-  load.
-- `check-targets-eq_mf` and `check-targets-savaii_eq` failed on clock skew
-  only, as listed in signoff/pending; all other items passed.
-
-**After run 38.** Commit 7be3da1 adds scripted passes to the chip's routed
-repair: useful skew on registers that miss setup while their outputs have
-slack to spare, shift-mode hold by delay cells at the failing pins, a buffer
-beside each driver over its load or slew limit, a clock buffer beside a
-register whose clock pin is over 140 ps, and a last setup pass. Trial run 40
-ran them on a copy of run 35's routed chip (not a clean run): before its
-final stage, sign-off read setup +0.059 ns, hold +0.044 ns, shift hold met at
-every corner, and every clock-slew, load and slew item met. After the final
-stage (legalization, antenna diodes, fill) setup read -0.057 ns on one
-endpoint (u_seq.seq_slot[3] to u_dfe.u_fb.mem_men), hold +0.022 ns, and the
-rest stayed met; LVS, antennas, IR drop, gate-level simulation and equiv
-passed, and rtl read only the 36 registers of the 'tool:' row. A last setup
-pass at 0.2 ns margin to absorb the final stage (trial run 41) stopped with
-RSZ-0074 and was not taken; the same pass at 0.05 ns run once more after the
-antenna repair (trial run 42) read setup +0.058 ns and hold +0.022 ns at
-sign-off's slack check, so the final stage now runs it there, followed by
-the antenna repair again (not yet run through fill and full sign-off). The chip and its ECO have not been rebuilt with
-these passes by `make signoff`; that is the next run. The pending rows for the chip's timing and electrical items therefore
-still give run 38's figures. The chip ECO's two stale rows are corrected here:
-the DRC row is removed, and runs/signoff.csv holds the chip ECO's power as
-recorded by a second sign-off of run 38's chip ECO with `--record`, which
-ended **SIGNOFF OPEN** with 25 checks passed and every failure pending.
+**After run 43.** Commit 32ff91a adds, behind switches that are off in the
+flow, regional clock trunks for the chip's far registers and two rules for the
+routed slew pass (runs/closure.rst, "Chip clock tree by regions, trial run
+44"). With the switches off the flow builds run 43's clock tree byte for
+byte. Trial run 44, with them on, brought the chip's register skew at slow
+from 1.483 ns to 0.852 ns on the routed, extracted database before the final
+stage (0.561 ns at fast), with setup +0.0105 ns and hold +0.053 ns there, but
+two trunk buffers drove 11 and 9 loads against the kit's fanout limit of 8,
+4 pins were over their slew limit and 2 over their load limit, and the last
+setup pass stopped twice with RSZ-0074 while buffering. It is not taken; the
+fanout is now capped (not yet run).
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Chip setup at slow (-0.541 ns in run 38, the DFE's update product),
-  shift-mode hold (-0.404 ns), clock-pin slew (183 ps) and the load and slew
-  items: met in trial run 40 except setup, -0.057 ns on one endpoint after
-  the final stage (a 490 fF register output), which trial run 42 met with a
-  setup pass after the antenna repair; not yet in a full run.
-- Chip clock skew (1.507 ns at slow) and the partition's (0.675 ns).
+- Clock skew at registers: chip 1.483 ns at slow (four attempts on its tree,
+  the best 0.852 ns in trial run 44, not taken), partition 0.675 ns (three
+  attempts).
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the pads' own
   TopMetal2 pins (`make signal-layers`: no router wire of a signal net above
   Metal5); `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE tap-update
   registers as differing from the RTL behind the Booth-mapped products (`make
   equiv-dfe-update` proves all 36 equal to the RTL on the synthesized
-  netlist, and equiv ties that netlist to the final one).
-- Weaknesses found by reading, not yet acted on: the slew pass
-  (flow/eco_design.tcl) puts a buffer in front of an input pin that is over
-  its slew limit, which in runs 35 and 38 put buffers in front of FB2's clock
-  pin and in front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose
-  protection then applies to the buffer's short net.
+  netlist, and equiv ties that netlist to the final one). Both were tried
+  again in run 43 with signoff 1.6d and read as before.
+- Weaknesses: in the default flow the slew pass (flow/eco_design.tcl) still
+  puts a buffer in front of an input pin that is over its slew limit, which
+  in runs 35, 38 and 43 put sg13g2_buf_2 in front of FB2's clock pin and in
+  front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose protection
+  then applies to the buffer's short net; the rules of commit 32ff91a that
+  avoid this are off with the trunks. The last setup pass's buffering can
+  stop with RSZ-0074 on a routed database (trial runs 41 and 44); run 43 did
+  not meet it.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
