@@ -63,6 +63,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/eq_mf/cts_macros.tcl
 export POST_CTS_TCL = flow/eq_mf/cts.tcl
 export SRAM_CLOCK_LEAD = 0.4
+# clock latency padding (flow/clock_balance.tcl), off in the default flow:
+# registers whose branch leads the CLOCK_BALANCE_QUANTILE of all registers'
+# arrival get buffers ahead of the branch, CLOCK_BALANCE_DELAY ns each
+export CLOCK_BALANCE = 0
+export CLOCK_BALANCE_QUANTILE = 1.0
+export CLOCK_BALANCE_STEP = 0.07
+export CLOCK_BALANCE_DELAY = 0.155
+export CLOCK_BALANCE_CELL = sg13g2_buf_2
+export CLOCK_BALANCE_PASSES = 3
 
 # views
 # views come from the built tree, since before it the clock net reaches every

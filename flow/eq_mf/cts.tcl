@@ -4,6 +4,17 @@ read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock latency padding, before the macro clocks take their nodes
+# (CLOCK_BALANCE, off in the default flow)
+# The pass reads the tree with the estimate's wire values (flow/wire_rc.tcl),
+# as check-targets reads it.
+if {$::env(CLOCK_BALANCE)} {
+  source flow/wire_rc.tcl
+  estimate_parasitics -placement
+  source flow/clock_balance.tcl
+  puts "clock balance: [::balance_clock clk] buffers added"
+}
+
 # registers' mean clock arrival, slow corner
 set total 0.0
 set count 0
@@ -98,6 +109,12 @@ foreach entry $::macro_clock_pins {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# the macros' buffers load the nodes they hang on, and the registers below
+# move: balance once more, with the macros' nodes held
+if {$::env(CLOCK_BALANCE)} {
+  puts "clock balance, after the macro clocks: [::balance_clock clk] buffers added"
+}
 
 foreach entry $::macro_clock_pins {
   set arrival [get_property [get_pins [lindex $entry 0]/A_CLK] arrival_max_rise]

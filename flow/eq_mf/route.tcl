@@ -167,3 +167,16 @@ check_placement
 # adder tree's side paths, so repair after global routing only sizes, swaps and
 # clones
 set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
+
+# clock latency padding once more (CLOCK_BALANCE, off in the default flow):
+# the strip buffers above put a buf_16 and a strip's wire on every clock net
+# that crosses a macro pair, and in trial run 46 the registers behind them,
+# balanced within 0.166 ns at the tree, arrived 0.4 ns after the rest once
+# routed
+if {$::env(CLOCK_BALANCE)} {
+  source flow/wire_rc.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source flow/clock_balance.tcl
+  puts "clock balance, after the strip buffers: [::balance_clock clk] buffers added"
+}

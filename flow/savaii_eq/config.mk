@@ -109,6 +109,13 @@ export CLOCK_TRUNKS = 0
 # CLOCK_TRUNK_RADIUS um of one another share a trunk
 export CLOCK_LATE_LIMIT = 0.15
 export CLOCK_TRUNK_RADIUS = 400
+# clock latency padding (flow/clock_balance.tcl), off in the default flow
+export CLOCK_BALANCE = 0
+export CLOCK_BALANCE_QUANTILE = 1.0
+export CLOCK_BALANCE_STEP = 0.07
+export CLOCK_BALANCE_DELAY = 0.155
+export CLOCK_BALANCE_CELL = sg13g2_buf_2
+export CLOCK_BALANCE_PASSES = 3
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl

@@ -432,6 +432,15 @@ if {$moved} {
 }
 }
 
+# clock latency padding (CLOCK_BALANCE, off in the default flow), last, on
+# the finished tree; the partition's clock pin counts as a register whose
+# arrival is the pin's plus the mean of the partition's insertion
+if {$::env(CLOCK_BALANCE)} {
+  source flow/clock_balance.tcl
+  set ::balance_extra_sinks [list [list $clock_pin [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]]]
+  puts "clock balance: [::balance_clock CORE_CLK] buffers added"
+}
+
 repair_timing_helper
 source flow/savaii_eq/chains.tcl
 ::remove_rebuffer_chains 3
