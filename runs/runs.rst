@@ -77,6 +77,17 @@ Runs
    ECO  savaii_eq routed, sign-off 82ed8c4   +0.058 ns  0          +0.032 ns  n/a      0     77.6%        closure (23)
    44   savaii_eq clock tree       (24)      -0.354 ns  -6.0 ns    n/a        n/a      n/a   n/a          closure (24)
    44   savaii_eq global route     (24)      -0.447 ns  -52.6 ns   -2.480 ns  211      n/a   n/a          closure (24)
+   45   eq_mf     routed, sign-off f38878a   +0.258 ns  0          +0.048 ns  0        0     58.1%        closure (25)
+   ECO  eq_mf     routed, sign-off f38878a   +0.185 ns  0          +0.054 ns  0        0     58.5%        closure (25)
+   45   savaii_eq routed, sign-off f38878a   +0.058 ns  0          +0.032 ns  n/a      0     77.6%        closure (25)
+   ECO  savaii_eq routed, sign-off f38878a   +0.058 ns  0          +0.032 ns  n/a      0     77.6%        closure (25)
+   46   eq_mf     clock tree       (26)      +0.012 ns  0          +0.080 ns  n/a      n/a   n/a          closure (26)
+   46   eq_mf     global route     (26)      -0.094 ns  -0.1 ns    +0.080 ns  0        n/a   n/a          closure (26)
+   46   eq_mf     routed repair    (26)      +0.291 ns  0          n/a        n/a      0     n/a          closure (26)
+   46b  eq_mf     global route     (26)      -0.126 ns  -0.2 ns    +0.080 ns  0        n/a   n/a          closure (26)
+   46b  eq_mf     routed repair    (26)      +0.302 ns  0          n/a        n/a      0     n/a          closure (26)
+   47   savaii_eq clock tree       (27)      -0.217 ns  -4.2 ns    -3.305 ns  n/a      n/a   n/a          closure (27)
+   47   savaii_eq global route     (27)      -0.540 ns  -99.6 ns   -3.077 ns  204      n/a   n/a          closure (27)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -157,6 +168,18 @@ on and GATE_EARLY_LIMIT at 0.1 (closure, "Chip clock tree by regions, trial
 run 44");
 the figures are the flow's own repair lines, ending TNS, and the global
 route's overflow.
+(25) ``make signoff`` once from a clean clone of commit f38878a, sign-off's
+figures; all four final databases equal run 43's byte for byte (closure,
+"Full sign-off at commit f38878a, run 45").
+(26) Trial of clock latency padding (CLOCK_BALANCE) on run 43's partition
+placement in a working tree, the tree stage of run 46 and the routing stages
+with the pass once more after the strip buffers in run 46b (closure, "Clock
+latency padding, trial runs 46 and 47"); the figures are the flow's own
+repair lines (routed: the setup line after the last repair pass, 0 routing
+violations).
+(27) The same pass at the chip with CLOCK_TRUNKS=1 and GATE_EARLY_LIMIT=0.1,
+on run 35's placement with run 43's partition views; the hold figures are
+the stages' own, dominated by the output unit's divided clock.
 
 .. table:: Model and bench runs
 

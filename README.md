@@ -14,13 +14,14 @@ and a 56-pad ring.
 
 ![Routed partition](doc/eq_mf_routed.png)
 
-The routed chip of run 43 (`make picture`): signal pads blue, supply pads
+The routed chip of run 43, whose databases run 45 rebuilt byte for byte
+(`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
 routed partition of run 35 (`make picture-eq_mf`), with its six SRAMs and its
-ports on the west and east edges; runs 38 and 43 rebuilt the partition byte
-for byte, so it shows their partition too. doc/savaii_eq_dfe_density.png
+ports on the west and east edges; runs 38, 43 and 45 rebuilt the partition
+byte for byte, so it shows their partition too. doc/savaii_eq_dfe_density.png
 (`make density-picture`) maps the cell density of the DFE channel between
 the feedback macros on run 43, the run that meets setup at the chip.
 runs/run35_worst_path.txt keeps the DFE path that missed setup in runs 35
@@ -33,46 +34,49 @@ ECO are signed off. The chip and the chip-level ECO end **SIGNOFF OPEN** with
 nothing open but two 'tool:' rows, and the project's own clock-skew target is
 missed at both levels.
 
-All figures below come from run 43: `make signoff` run once, from a clean
-clone of commit 82ed8c4 with an empty build folder, `NUM_CORES` fixed per
+All figures below come from run 45: `make signoff` run once, from a clean
+clone of commit f38878a with an empty build folder, `NUM_CORES` fixed per
 item by mk/signoff.mk. It built both levels to GDS, built both ECO levels,
 ran `signoff run` at all four levels, the own checks and `make handoff`, in
-3 h 40 min (runs/closure.rst, "Full sign-off from a clean checkout, run
-43"). The partition's databases equal those of runs 35 and 38 byte for byte.
+3 h 04 min (runs/closure.rst, "Full sign-off at commit f38878a, run 45").
+Its four final databases equal those of run 43 (commit 82ed8c4) byte for
+byte, and every sign-off figure is run 43's. Later commits change only
+records and switches that are off in the flow (below).
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
   +0.258 ns, hold +0.048 ns. Its register skew of 0.675 ns at slow is over the
   specification's 0.4 ns target (`make check-targets-eq_mf`, in
-  signoff/pending with three attempts).
+  signoff/pending with four attempts, the fourth a trial below).
 - The tap-window ECO on it added 400 cells, resized one, moved none and
   rerouted 825 nets (sign-off's figures), kept outline, pins, macros, grid and
   LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.185 ns,
   hold +0.054 ns.
-- The chip `savaii_eq` met setup (+0.058 ns at slow), hold (+0.032 ns, shift
-  mode at fast, the worst over both modes and all corners), clock-pin slew,
-  load and slew in run 43. Its sign-off there read SIGNOFF FAIL only on rows
-  of this repository that the run made stale: the pending rows of those
-  items, under which nothing failed, and the record of run 35's slack. With
-  the rows removed and the record taken again by `signoff run --record` on
-  run 43's chip, it ends **SIGNOFF OPEN**: 28 checks passed (DRC, LVS,
-  antennas, IR drop, power, levels, crossings, equiv and gate-level
-  simulation among them), open only routing and rtl under their 'tool:'
-  rows (below).
+- The chip `savaii_eq` meets setup (+0.058 ns at slow), hold (+0.032 ns,
+  shift mode at fast, the worst over both modes and all corners), clock-pin
+  slew, load and slew. Its sign-off ends **SIGNOFF OPEN**: 29 checks passed
+  (DRC, LVS, antennas, IR drop, power, levels, crossings, equiv, gate-level
+  simulation and the record among them), open only routing and rtl under
+  their 'tool:' rows (below).
 - The chip-level ECO keeps the chip's database whole and reads the ECO
-  partition's views; frozen, levels, LVS and DRC pass, and with the same
-  rows and its own `--record` it ends **SIGNOFF OPEN** with 28 checks passed,
-  open only the same two 'tool:' rows.
+  partition's views; frozen, levels, LVS and DRC pass, and it ends
+  **SIGNOFF OPEN** with 29 checks passed, open only the same two 'tool:'
+  rows.
+- The project's own checks in the same run passed: flat timing, scan shift
+  on the routed netlists, the four-state reset simulation, SRAM read slack
+  at both levels, the DFE update equivalence, the pad list and ring map, and
+  the signal layers. check-targets failed at both levels on clock skew alone,
+  the misses listed in signoff/pending.
 - `make handoff` wrote the views of all four levels (GDS, LEF, Liberty and
   SPEF per corner, netlist, SDC per mode; 44 files) with a manifest naming
-  commit 82ed8c4.
+  commit f38878a.
 
 **Release 1.0** is marked at commit 92c60e5 for the partition and its ECO
 (`signoff run --release` passed at eq_mf and eq_mf_eco in run 38, 29 checks
-each; run 43 rebuilt the same partition databases). `signoff run --release`
+each; runs 43 and 45 rebuilt the same partition databases). `signoff run --release`
 cannot pass at the chip or the chip-level ECO while 'tool:' rows are open.
 Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
 
-| target | specification | measured, run 43 |
+| target | specification | measured, run 45 (commit f38878a) |
 |---|---|---|
 | core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; eq_mf ECO +0.185 ns; chip +0.058 ns |
 | hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; eq_mf ECO +0.054 ns; chip +0.053 ns in the functional mode |
@@ -99,39 +103,53 @@ The chip ECO's timing, clock, electrical and layout figures are the chip's,
 since it keeps the chip's database; its IR drop (1.92%) and power (136.58 mW)
 include the ECO partition.
 
-**After run 43.** Commit 32ff91a adds, behind switches that are off in the
-flow, regional clock trunks for the chip's far registers and two rules for the
-routed slew pass (runs/closure.rst, "Chip clock tree by regions, trial run
-44"). With the switches off the flow builds run 43's clock tree byte for
-byte. Trial run 44, with them on, brought the chip's register skew at slow
-from 1.483 ns to 0.852 ns on the routed, extracted database before the final
-stage (0.561 ns at fast), with setup +0.0105 ns and hold +0.053 ns there, but
-two trunk buffers drove 11 and 9 loads against the kit's fanout limit of 8,
-4 pins were over their slew limit and 2 over their load limit, and the last
-setup pass stopped twice with RSZ-0074 while buffering. It is not taken; the
-fanout is now capped (not yet run).
+**Trials after run 43, off in the flow.** Commit 32ff91a adds regional clock
+trunks for the chip's far registers and two rules for the routed slew pass
+(runs/closure.rst, "Chip clock tree by regions, trial run 44"). Trial run 44,
+with them on, brought the chip's register skew at slow from 1.483 ns to
+0.852 ns on the routed, extracted database before the final stage, but two
+trunk buffers drove 11 and 9 loads against the kit's fanout limit of 8, 6
+pins broke their slew or load limit, and the last setup pass stopped twice
+with RSZ-0074; the fanout is now capped (not yet run). flow/clock_balance.tcl
+then adds clock latency padding behind CLOCK_BALANCE: chains of buffers
+ahead of the tree branches whose registers lead the latest one, at the tree
+stage and, at eq_mf, again after the strip buffers (runs/closure.rst, "Clock
+latency padding, trial runs 46 and 47"). On the partition, trial run 46b
+reached 0.426 ns at slow and 0.189 ns at fast on the routed and repaired
+database (0.675 and 0.429 ns in run 45), with the flow's setup at +0.302 ns;
+on the chip, with the trunks, trial run 47 read 0.157 ns at the tree stage
+and 1.015 ns at global route, and was not routed. Neither trial ran fill,
+the final stage or sign-off, so both stay off until a full run from a clean
+checkout shows them. With the switches off and the padding code in place,
+the tree stages of both levels rebuilt run 43's databases byte for byte,
+and the partition's global route stage rebuilt its cells, places and
+connections (its database file differs between runs 43 and 45 as well).
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Clock skew at registers: chip 1.483 ns at slow (four attempts on its tree,
-  the best 0.852 ns in trial run 44, not taken), partition 0.675 ns (three
-  attempts).
+- Clock skew at registers: chip 1.483 ns at slow (five attempts on its tree;
+  the best routed figure 0.852 ns in trial run 44, not taken), partition
+  0.675 ns (four attempts; the best 0.426 ns in trial run 46b, not taken).
 - 'tool:' rows, each with the check that stands in:
-  `savaii_eq:routing:top_layer` (and the ECO's) counts the pads' own
-  TopMetal2 pins (`make signal-layers`: no router wire of a signal net above
-  Metal5); `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE tap-update
+  `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
+  which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
+  signal-layers`: no router wire of a signal net above Metal5);
+  `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE tap-update
   registers as differing from the RTL behind the Booth-mapped products (`make
   equiv-dfe-update` proves all 36 equal to the RTL on the synthesized
-  netlist, and equiv ties that netlist to the final one). Both were tried
-  again in run 43 with signoff 1.6d and read as before.
+  netlist, and equiv ties that netlist to the final one). Both were run again
+  alone with signoff 1.6d on run 43's chip, and in run 45, and read as
+  before.
 - Weaknesses: in the default flow the slew pass (flow/eco_design.tcl) still
   puts a buffer in front of an input pin that is over its slew limit, which
-  in runs 35, 38 and 43 put sg13g2_buf_2 in front of FB2's clock pin and in
-  front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose protection
+  in runs 35, 38, 43 and 45 put sg13g2_buf_2 in front of FB2's clock pin and
+  in front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose protection
   then applies to the buffer's short net; the rules of commit 32ff91a that
   avoid this are off with the trunks. The last setup pass's buffering can
-  stop with RSZ-0074 on a routed database (trial runs 41 and 44); run 43 did
-  not meet it.
+  stop with RSZ-0074 on a routed database (trial runs 41 and 44); runs 43 and
+  45 did not meet it. Clock latency padding raises the registers' insertion
+  against the SRAMs' (by about 0.8 ns at the chip in trial run 47), which the
+  SRAM write paths have not yet been read against.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
