@@ -63,10 +63,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/eq_mf/cts_macros.tcl
 export POST_CTS_TCL = flow/eq_mf/cts.tcl
 export SRAM_CLOCK_LEAD = 0.4
-# clock latency padding (flow/clock_balance.tcl), off in the default flow:
-# registers whose branch leads the CLOCK_BALANCE_QUANTILE of all registers'
-# arrival get buffers ahead of the branch, CLOCK_BALANCE_DELAY ns each
-export CLOCK_BALANCE = 0
+# clock latency padding (flow/clock_balance.tcl), after the tree and again
+# after the strip buffers: registers whose branch leads the
+# CLOCK_BALANCE_QUANTILE of all registers' arrival get buffers ahead of the
+# branch, CLOCK_BALANCE_DELAY ns each (trial run 46b: routed register skew
+# 0.675 to 0.426 ns at slow)
+export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_QUANTILE = 1.0
 export CLOCK_BALANCE_STEP = 0.07
 export CLOCK_BALANCE_DELAY = 0.155
