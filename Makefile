@@ -58,7 +58,7 @@ $(MF)/place.done: $(MF)/place.key
 	@touch $@
 
 $(MF)/cts.key: $(MF)/place.done FORCE
-	$(call key,$(MF)/place.key flow/eq_mf/cts_macros.tcl flow/eq_mf/cts.tcl,eq_mf,clock tree)
+	$(call key,$(MF)/place.key flow/eq_mf/cts_macros.tcl flow/eq_mf/cts.tcl flow/clock_balance.tcl,eq_mf,clock tree)
 $(MF)/cts.done: $(MF)/cts.key
 	$(MF_ORFS) do-cts
 	@touch $@
@@ -113,7 +113,7 @@ $(TOP)/place.done: $(TOP)/place.key
 	@touch $@
 
 $(TOP)/cts.key: $(TOP)/place.done FORCE
-	$(call key,$(TOP)/place.key flow/savaii_eq/cts.tcl,savaii_eq,clock tree)
+	$(call key,$(TOP)/place.key flow/savaii_eq/cts.tcl flow/clock_balance.tcl,savaii_eq,clock tree)
 $(TOP)/cts.done: $(TOP)/cts.key
 	$(TOP_ORFS) do-cts
 	@touch $@

@@ -23,10 +23,67 @@
 # pin's plus the offset (the partition's own insertion), and is padded like
 # one, but does not set the target.
 #
-# ::balance_clock returns the number of buffers added.
+# ::balance_clock returns the number of buffers added. The pass runs at the
+# tree stage and after the strip buffers on estimated wires, and on the
+# routed database on extracted ones (flow/eq_mf/clock_routed.tcl).
 
 if {![info exists ::balance_extra_sinks]} {
   set ::balance_extra_sinks {}
+}
+
+# a file that keeps the target from one session to the next ("" for none)
+if {![info exists ::balance_target_file]} {
+  set ::balance_target_file ""
+}
+
+# a buffer placed within ::balance_fence_reach um of a placement fence joins
+# the fence's group and is moved inside it (0: no fence is joined). The
+# partition's lane and sum bands are fences, and on the routed database the
+# rows just outside them were full: in trial run 48 the legalizer moved 32 of
+# 114 buffers more than 20 um from their loads, one by 187 um, and the
+# registers behind it came 0.37 ns late
+if {![info exists ::balance_fence_reach]} {
+  set ::balance_fence_reach 0
+}
+
+proc ::balance_fence {inst} {
+  if {$::balance_fence_reach <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [ord::microns_to_dbu $::balance_fence_reach]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "INCLUSIVE"} continue
+    foreach fence [$region getBoundaries] {
+      set dx [expr {max([$fence xMin] - $x, 0, $x - [$fence xMax])}]
+      set dy [expr {max([$fence yMin] - $y, 0, $y - [$fence yMax])}]
+      if {$dx + $dy > $reach} continue
+      set group [lindex [$region getGroups] 0]
+      if {$group eq "" || $group eq "NULL"} continue
+      $group addInst $inst
+      # inside the fence by two rows
+      set inset [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set nx [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - $width)}]
+      set ny [expr {min(max([$box yMin], [$fence yMin] + $inset), [$fence yMax] - $height - $inset)}]
+      $inst setLocation $nx $ny
+      return
+    }
+  }
+}
+
+# placement of a pass's buffers before the next pass measures them; a routed
+# database's pass (flow/eq_mf/clock_routed.tcl) defines its own, which leaves
+# them to its incremental placement and routing
+if {[info commands ::balance_legalize] eq ""} {
+  proc ::balance_legalize {} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 # a pin's clock insertion from the given clock's edge that causes its rising
@@ -120,6 +177,21 @@ proc ::balance_clock {clock} {
     if {$pass == 1} {
       set index [expr {min([llength $times] - 1, int(floor($quantile * ([llength $times] - 1))))}]
       set target [lindex $times $index]
+      # a pass in a later session keeps the first session's target
+      if {$::balance_target_file ne ""} {
+        if {[file exists $::balance_target_file]} {
+          set input [open $::balance_target_file]
+          set target [string trim [read $input]]
+          close $input
+          if {![string is double -strict $target]} {
+            error "clock balance: no target in $::balance_target_file"
+          }
+        } else {
+          set output [open $::balance_target_file w]
+          puts $output $target
+          close $output
+        }
+      }
     }
 
     # every sink's latest arrival climbs the tree; other sinks block their
@@ -257,6 +329,7 @@ proc ::balance_clock {clock} {
         # from the registers' net
         [[lindex $group 0] getNet] setSigType CLOCK
         set node [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+        ::balance_fence $node
         lappend pad_names [$node getName]
         incr added
         incr count -1
@@ -268,13 +341,14 @@ proc ::balance_clock {clock} {
         insert_buffer -buffer_cell $cell -load_pins [get_pins [$node getName]/[[$input getMTerm] getName]] \
           -location [list $x $y] -buffer_name $name -net_name clock_pad_net_${added}
         [$input getNet] setSigType CLOCK
-        lappend pad_names [[[[$input getNet] getFirstOutput] getInst] getName]
+        set buffer [[[$input getNet] getFirstOutput] getInst]
+        ::balance_fence $buffer
+        lappend pad_names [$buffer getName]
         incr added
       }
       puts [format "clock balance: %s padded by %d buffers for %.3f ns" [$node getName] $count $lack]
     }
-    detailed_placement
-    estimate_parasitics -placement
+    ::balance_legalize
 
     # the buffers' own delay, as placed, for the next pass
     set sum 0.0

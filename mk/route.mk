@@ -1,6 +1,6 @@
 # eq_mf, routing from the built tree
 $(MF)/grt.key: $(MF)/cts.done FORCE
-	$(call key,$(MF)/cts.key flow/eq_mf/route.tcl,eq_mf,routing)
+	$(call key,$(MF)/cts.key flow/eq_mf/route.tcl flow/clock_balance.tcl,eq_mf,routing)
 $(MF)/grt.done: $(MF)/grt.key
 	$(MF_ORFS) do-5_1_grt
 	@touch $@
@@ -17,14 +17,19 @@ $(MF)/route.done: $(MF)/route.key
 # than global routing estimates them. Hold buffers that drive an SRAM data pin
 # and a scan input broke the slow corner's slew limit by 0.4 ps after the
 # first slew pass (partition run 24), so slew and load are checked once more
-# after hold repair
+# after hold repair. Before the repair, clock latency padding runs twice on
+# the extracted routed database (flow/eq_mf/clock_routed.tcl)
 $(MF)/eco.key: $(MF)/route.done FORCE
-	$(call key,$(MF)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_repair.tcl,eq_mf,finishing)
+	$(call key,$(MF)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_repair.tcl flow/eq_mf/clock_routed.tcl flow/clock_balance.tcl flow/savaii_eq/eco_route.tcl,eq_mf,finishing)
 $(MF)/eco.done: $(MF)/eco.key
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
-	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_setup
-	$(MF_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_clock1
+	$(MF_ORFS) run RUN_SCRIPT=flow/eq_mf/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_clock1 CLOCK_BALANCE_ROUTED_PASS=1 RUN_LOG_NAME_STEM=5_2_eco_clock1
+	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 RUN_LOG_NAME_STEM=5_2_eco_extract_clock2
+	$(MF_ORFS) run RUN_SCRIPT=flow/eq_mf/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 ECO_OUTPUT=5_2_route_clock CLOCK_BALANCE_ROUTED_PASS=2 RUN_LOG_NAME_STEM=5_2_eco_clock2
+	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_extract_setup
+	$(MF_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_clock ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_hold
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_slew

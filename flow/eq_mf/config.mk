@@ -93,6 +93,12 @@ export SKIP_BUFFER_REMOVAL = 1
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
 export ECO_LAYER_ADJUSTMENTS = Metal2 0.20 Metal4 0.05
+# clock latency padding on the routed database, twice, on sign-off's
+# extraction, before the routed setup and hold repair
+# (flow/eq_mf/clock_routed.tcl)
+export CLOCK_BALANCE_ROUTED = 1
+# a new buffer within this distance of a lane or sum band joins the band
+export CLOCK_BALANCE_FENCE_REACH = 40
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only
 # plain fill goes in after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -982,7 +982,15 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 note [format "eco: before repair, setup wns %.3f ns, %d endpoints failing" [worst_slack -max] [sta::endpoint_violation_count max]]
 set before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+# A buffer that the repair puts ahead of some of a net's loads stops it with
+# RSZ-3006 when one of those loads is a frozen cell (held dont_touch); this
+# happened on the padded clock tree's database (run 49, net frame_start into
+# port_row[3]'s scan input). The repair then goes on with the moves that leave
+# the loads where they are, and says so.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning} message]} {
+  note "eco: repair stopped: $message; again with unbuffer, sizeup"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -sequence "unbuffer,sizeup"
+}
 detailed_placement
 check_placement -verbose -report_file $::env(REPORTS_DIR)/eco_window_placement.rpt
 foreach inst $kept {
