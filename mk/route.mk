@@ -36,11 +36,22 @@ $(MF)/eco.done: $(MF)/eco.key
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route ECO_VIOLATORS_ONLY=1 RUN_LOG_NAME_STEM=5_2_eco_slew
 	@touch $@
 
+# A register output that met its 300 fF load limit in the last slew pass read
+# 302 fF after the antenna stage (run 50, product_i[10] of lane 4, sign-off
+# electrical: its wire detours through a macro pair's strip, which
+# repair_design's placement estimate does not see, so a slew pass found the
+# violation and changed nothing, trial run 52). The chip's load pass
+# (flow/savaii_eq/load_buffer.tcl) therefore runs on the database after the
+# antenna diodes, with a buffer beside each over-limit driver, and the antenna
+# repair after it
 $(MF)/final.key: $(MF)/eco.done FORCE
-	$(call key,$(MF)/eco.key flow/legalize.tcl flow/antennas.tcl,eq_mf,finishing)
+	$(call key,$(MF)/eco.key flow/legalize.tcl flow/antennas.tcl flow/eco_extract.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/eco_route.tcl,eq_mf,finishing)
 $(MF)/final.done: $(MF)/final.key
 	$(MF_ORFS) run RUN_SCRIPT=flow/legalize.tcl RUN_LOG_NAME_STEM=5_2_legalize
 	$(MF_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas
+	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_last_load
+	$(MF_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_last_load
+	$(MF_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas_again
 	$(MF_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
