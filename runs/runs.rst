@@ -88,6 +88,15 @@ Runs
    46b  eq_mf     routed repair    (26)      +0.302 ns  0          n/a        n/a      0     n/a          closure (26)
    47   savaii_eq clock tree       (27)      -0.217 ns  -4.2 ns    -3.305 ns  n/a      n/a   n/a          closure (27)
    47   savaii_eq global route     (27)      -0.540 ns  -99.6 ns   -3.077 ns  204      n/a   n/a          closure (27)
+   48   eq_mf     routed repair    (28)      -0.619 ns  -3.3 ns    n/a        n/a      n/a   n/a          closure (28)
+   48b  eq_mf     routed repair    (28)      +0.295 ns  0          +0.033 ns  n/a      n/a   n/a          closure (28)
+   49   eq_mf     routed, sign-off 14b0383   +0.270 ns  0          +0.049 ns  0        0     58.3%        closure (29)
+   50   eq_mf     routed, sign-off e539ec1   +0.234 ns  0          +0.040 ns  0        0     58.4%        closure (30)
+   ECO  eq_mf     routed, sign-off e539ec1   +0.175 ns  0          +0.050 ns  0        0     n/a          closure (30)
+   50   savaii_eq routed, sign-off e539ec1   +0.094 ns  0          +0.045 ns  n/a      0     n/a          closure (30)
+   ECO  savaii_eq routed, sign-off e539ec1   +0.094 ns  0          -0.023 ns  n/a      0     n/a          closure (30)
+   51   savaii_eq routed clock     (31)      -3.329 ns  -202.2 ns  n/a        n/a      n/a   n/a          closure (31)
+   52   eq_mf     routed, sign-off (32)      +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (32)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -180,6 +189,23 @@ violations).
 (27) The same pass at the chip with CLOCK_TRUNKS=1 and GATE_EARLY_LIMIT=0.1,
 on run 35's placement with run 43's partition views; the hold figures are
 the stages' own, dominated by the output unit's divided clock.
+(28) Trial of clock latency padding on the routed database
+(flow/eq_mf/clock_routed.tcl) on trial run 46b's routed database in a
+working tree; 48 before the fixed target and the fence rule, 48b after
+(closure, "Clock latency padding on the routed database, trial runs 48 to
+52"); the figures are the flow's own lines after the last repair pass.
+(29) ``make signoff`` from a clean clone of commit 14b0383 (CLOCK_BALANCE on
+at eq_mf), stopped after the partition's items; sign-off's figures; the
+tap-window ECO stopped with RSZ-3006 (same record).
+(30) ``make signoff`` from a clean clone of commit e539ec1 (CLOCK_BALANCE
+and CLOCK_BALANCE_ROUTED on at eq_mf); sign-off's figures (same record).
+(31) Trial of the routed padding at the chip on run 45's chip database,
+stopped before the routed setup repair; the setup figure is that repair's
+starting line (same record).
+(32) The partition of run 50 from its detailed route on, with the load pass
+after the antenna stage, in a working tree at commit e539ec1; sign-off's
+figures, SIGNOFF PASS with runs/signoff.csv's eq_mf power taken from run 50
+(same record).
 
 .. table:: Model and bench runs
 

@@ -40,13 +40,17 @@ item by mk/signoff.mk. It built both levels to GDS, built both ECO levels,
 ran `signoff run` at all four levels, the own checks and `make handoff`, in
 3 h 04 min (runs/closure.rst, "Full sign-off at commit f38878a, run 45").
 Its four final databases equal those of run 43 (commit 82ed8c4) byte for
-byte, and every sign-off figure is run 43's. Later commits change only
-records and switches that are off in the flow (below).
+byte, and every sign-off figure is run 43's. Later commits add switches
+that are off in the flow, records, a fallback in the tap-window ECO's setup
+repair for when RSZ-3006 stops it, and one step of the default flow: a load
+pass after the partition's antenna stage, which buffers a driver over its
+load limit (below). The default flow has not been run again from a clean
+checkout since run 45.
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
   +0.258 ns, hold +0.048 ns. Its register skew of 0.675 ns at slow is over the
   specification's 0.4 ns target (`make check-targets-eq_mf`, in
-  signoff/pending with four attempts, the fourth a trial below).
+  signoff/pending with five attempts, the last two below).
 - The tap-window ECO on it added 400 cells, resized one, moved none and
   rerouted 825 nets (sign-off's figures), kept outline, pins, macros, grid and
   LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.185 ns,
@@ -125,11 +129,31 @@ the tree stages of both levels rebuilt run 43's databases byte for byte,
 and the partition's global route stage rebuilt its cells, places and
 connections (its database file differs between runs 43 and 45 as well).
 
+**Padding on the routed database, runs 48 to 52, off in the flow.**
+flow/eq_mf/clock_routed.tcl pads the partition's early branches twice more on
+the routed database, on sign-off's extraction, before the routed repair
+(CLOCK_BALANCE_ROUTED; runs/closure.rst, "Clock latency padding on the
+routed database, trial runs 48 to 52"). Run 50, `make signoff` from a clean
+clone of commit e539ec1 with both switches on at eq_mf, met the skew target
+at the partition (0.293 ns at slow, 0.259 ns at fast), but the partition's
+and its ECO's sign-off failed: one register output at 302 fF against 300 fF
+after the antenna stage, and the record, since the padding buffers raised
+the partition's power from 70.11 to 72.75 mW. The load pass after the antenna stage,
+now in the flow, fixed the net; trial run 52 ran run 50's partition again
+from detailed routing with it and ended **SIGNOFF PASS** (29 checks, setup
++0.199 ns, hold +0.040 ns, 0.293 ns of skew), with runs/signoff.csv's power
+taken from run 50 in its working tree only. The same padding at the chip
+(trial run 51) moved every register about 1 ns later against the SRAM clocks
+and started the routed setup repair at -3.329 ns, and was stopped. The
+switches stay off until one full run signs off with them and
+runs/signoff.csv takes that run's figures.
+
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Clock skew at registers: chip 1.483 ns at slow (five attempts on its tree;
+- Clock skew at registers: chip 1.483 ns at slow (six attempts on its tree;
   the best routed figure 0.852 ns in trial run 44, not taken), partition
-  0.675 ns (four attempts; the best 0.426 ns in trial run 46b, not taken).
+  0.675 ns in the default flow (five attempts; run 50 from a clean checkout
+  met it at 0.293 ns with the padding on, but did not sign off, above).
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
