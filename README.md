@@ -142,7 +142,11 @@ the partition's power from 70.11 to 72.75 mW. The load pass after the antenna st
 now in the flow, fixed the net; trial run 52 ran run 50's partition again
 from detailed routing with it and ended **SIGNOFF PASS** (29 checks, setup
 +0.199 ns, hold +0.040 ns, 0.293 ns of skew), with runs/signoff.csv's power
-taken from run 50 in its working tree only. The same padding at the chip
+taken from run 50 in its working tree only. Run 50's chip, on the padded
+partition, met setup (+0.094 ns) and hold (+0.045 ns) but failed FB2's
+A_DOUT[27] load (69.55 fF against 64 fF), the record (excepted endpoints)
+and levels, its skew across the levels rose to 1.623 ns, and the chip ECO
+missed hold by 0.023 ns into the partition's reg_addr[1]. The same padding at the chip
 (trial run 51) moved every register about 1 ns later against the SRAM clocks
 and started the routed setup repair at -3.329 ns, and was stopped. The
 switches stay off until one full run signs off with them and
