@@ -66,11 +66,10 @@ export SRAM_CLOCK_LEAD = 0.4
 # clock latency padding (flow/clock_balance.tcl), after the tree and again
 # after the strip buffers: registers whose branch leads the
 # CLOCK_BALANCE_QUANTILE of all registers' arrival get buffers ahead of the
-# branch, CLOCK_BALANCE_DELAY ns each. Off in the default flow: with it and
-# CLOCK_BALANCE_ROUTED on, run 50 met the skew target (0.293 ns at slow) but
-# its sign-off missed a load limit by 2 fF, since fixed (trial run 52), and no
-# full run has yet signed off with them
-export CLOCK_BALANCE = 0
+# branch, CLOCK_BALANCE_DELAY ns each. With CLOCK_BALANCE_ROUTED, run 50 met
+# the skew target (0.293 ns at slow); its sign-off missed a load limit by
+# 2 fF, which the load pass after the antenna stage took away in trial run 52
+export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_QUANTILE = 1.0
 export CLOCK_BALANCE_STEP = 0.07
 export CLOCK_BALANCE_DELAY = 0.155
@@ -97,8 +96,8 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_LAYER_ADJUSTMENTS = Metal2 0.20 Metal4 0.05
 # clock latency padding on the routed database, twice, on sign-off's
 # extraction, before the routed setup and hold repair
-# (flow/eq_mf/clock_routed.tcl; off in the default flow, as CLOCK_BALANCE)
-export CLOCK_BALANCE_ROUTED = 0
+# (flow/eq_mf/clock_routed.tcl)
+export CLOCK_BALANCE_ROUTED = 1
 # a new buffer within this distance of a lane or sum band joins the band
 export CLOCK_BALANCE_FENCE_REACH = 40
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only

@@ -141,7 +141,14 @@ estimate_parasitics -placement
 # builder balanced the pin itself against the chip's registers, which put the
 # partition's registers about 1 ns behind them, so the pin is fed through a
 # buffer from the tree node that leads the chip's median register by that
-# insertion.
+# insertion. The minimum is the SRAM clock pins', which lead the registers by
+# design; the partition's latency padding lifts its registers to the latest
+# one's insertion, so the maximum is the registers' figure. Run 50, tapped by
+# the mean of the two, put them at 2.01 to 2.31 ns behind the pin at slow
+# against a view of 0.993 to 2.189 ns, 0.45 ns behind the chip's registers;
+# the chip ECO then missed hold by 0.023 ns at fast into u_mf/reg_addr[1],
+# whose budget takes input data no earlier than the partition's mean
+# register arrival.
 set view [open $::env(EQ_MF_VIEWS)/eq_mf_slow.lib]
 set text [read $view]
 close $view
@@ -156,7 +163,7 @@ foreach kind {min max} {
 }
 set arrivals [lsort -real [lmap pin [all_registers -clock CORE_CLK -clock_pins] {::arrival $pin}]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set target [expr {$median - ([lindex $insertion 0] + [lindex $insertion 1]) / 2 - 0.15}]
+set target [expr {$median - [lindex $insertion 1] - 0.15}]
 
 set partition [$block findInst u_mf]
 set clock_pin [$partition findITerm clk]
@@ -434,10 +441,10 @@ if {$moved} {
 
 # clock latency padding (CLOCK_BALANCE, off in the default flow), last, on
 # the finished tree; the partition's clock pin counts as a register whose
-# arrival is the pin's plus the mean of the partition's insertion
+# arrival is the pin's plus the partition's registers' insertion
 if {$::env(CLOCK_BALANCE)} {
   source flow/clock_balance.tcl
-  set ::balance_extra_sinks [list [list $clock_pin [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]]]
+  set ::balance_extra_sinks [list [list $clock_pin [lindex $insertion 1]]]
   puts "clock balance: [::balance_clock CORE_CLK] buffers added"
 }
 

@@ -12,6 +12,33 @@ estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 source [file join [file dirname [info script]] eco_route.tcl]
 
+# The SRAMs' Liberty puts its max_capacitance (0.064 pF) on the A_DOUT bus,
+# which this STA does not carry to the bus's bits: in run 50 FB2's
+# A_DOUT[27] drove 70 fF in the chip's last load pass with no violation
+# reported, and sign-off read 69.55 fF against 64. Each bus limit of the
+# libraries loaded is therefore set on the bits of every instance.
+set bus_limits 0
+foreach library $::env(LIB_FILES) {
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  if {![regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text -> master]} {
+    error "load buffer: no cell in $library"
+  }
+  foreach {-> bus limit} [regexp -all -inline \
+      {bus\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^\}]*?max_capacitance\s*:\s*([0-9.]+)} $text] {
+    foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      set bit [format {/%s\[[0-9]+\]$} $bus]
+      foreach pin [get_pins -quiet [get_full_name $instance]/${bus}*] {
+        if {![regexp $bit [get_full_name $pin]]} continue
+        sta::set_pin_capacitance_limit $pin max $limit
+        incr bus_limits
+      }
+    }
+  }
+}
+puts "load buffer: bus capacitance limits set on $bus_limits pins"
+
 set cell $::env(LOAD_BUFFER_CELL)
 set report $::env(REPORTS_DIR)/eco_load_before.rpt
 report_check_types -max_capacitance -max_slew -violators > $report
