@@ -164,6 +164,28 @@ foreach kind {min max} {
 set arrivals [lsort -real [lmap pin [all_registers -clock CORE_CLK -clock_pins] {::arrival $pin}]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set target [expr {$median - [lindex $insertion 1] - 0.15}]
+# With the padding the partition's insertion (2.189 ns in run 50) is more
+# than the chip's tree takes from its first node to the median register
+# (0.898 and 2.948 ns at run 50's tree stage), so no node leads by it; the
+# pin is then fed from a node within 0.05 ns of the earliest one that has a
+# free load, the nearest such to the pin.
+set earliest ""
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*core_clk* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 7} continue
+  set arrival [::arrival [get_pins [$inst getName]/X]]
+  if {$earliest eq "" || $arrival < $earliest} {
+    set earliest $arrival
+  }
+}
+if {$earliest eq ""} {
+  error "partition clock: no tree node with a free load"
+}
+if {$target < $earliest} {
+  puts [format "partition clock: %.3f ns wanted, earliest tree node %.3f ns" $target $earliest]
+  set target $earliest
+}
 
 set partition [$block findInst u_mf]
 set clock_pin [$partition findITerm clk]
