@@ -672,6 +672,17 @@ tree is balanced against the partition's insertion from its views, and the
 spread across both levels is held to the same 0.4 ns. Every tree net obeys
 the kit's fanout limit of 8.
 
+The partition's clock pin is fed by a buffer from the chip tree node that
+leads the chip's median register by the partition's register insertion and
+0.15 ns more. The register insertion is the slow view's maximum clock tree
+path, since the partition's latency padding lifts its registers to the
+latest one's insertion; the view's minimum is that of the SRAM clock pins,
+which lead by design. Where the partition's insertion is more than the
+chip's tree takes from its first node to its median register, no node
+leads by enough, and the pin is fed from the earliest node with a free
+load; the partition's registers then arrive after the chip's median by the
+difference, which the spread across both levels shows.
+
 One exception to the balanced tree is allowed at the chip: a register whose
 input misses setup after the routed setup repair, while every path from its
 output keeps at least 1 ns of slack after the change, gets its clock later by

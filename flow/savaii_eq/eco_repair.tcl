@@ -53,7 +53,18 @@ if {$::env(ECO_SIDE) eq "setup"} {
     set margin $::env(ECO_SETUP_MARGIN)
     set sequence sizeup
   }
-  repair_timing -setup -setup_margin $margin -sequence $sequence -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  # Buffering on a routed net whose global route no longer reaches all of
+  # its pins stops the repair with RSZ-0074 (run 55's last setup pass on net
+  # _30573_, 'found route to 1 pins, expected 3', with setup at +0.003 ns
+  # against its 0.05 ns margin; trial runs 41 and 44 likewise). The pass then
+  # goes on with sizing alone, and says so.
+  if {[catch {repair_timing -setup -setup_margin $margin -sequence $sequence -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose} message]} {
+    if {[string first RSZ-0074 $message] < 0} {
+      error $message
+    }
+    puts "eco: setup repair stopped: $message; again with sizeup"
+    repair_timing -setup -setup_margin $margin -sequence sizeup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  }
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
