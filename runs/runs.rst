@@ -97,6 +97,12 @@ Runs
    ECO  savaii_eq routed, sign-off e539ec1   +0.094 ns  0          -0.023 ns  n/a      0     n/a          closure (30)
    51   savaii_eq routed clock     (31)      -3.329 ns  -202.2 ns  n/a        n/a      n/a   n/a          closure (31)
    52   eq_mf     routed, sign-off (32)      +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (32)
+   53   eq_mf     stopped          3a66809   n/a        n/a        n/a        n/a      n/a   n/a          closure (33)
+   54   savaii_eq global route    (34)      -1.528 ns  -207.1 ns  n/a        n/a      n/a   n/a          closure (34)
+   55   eq_mf     routed, sign-off b4859d8   +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (35)
+   ECO  eq_mf     routed, sign-off b4859d8   +0.160 ns  0          +0.052 ns  0        0     n/a          closure (35)
+   55   savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
+   ECO  savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -206,6 +212,18 @@ starting line (same record).
 after the antenna stage, in a working tree at commit e539ec1; sign-off's
 figures, SIGNOFF PASS with runs/signoff.csv's eq_mf power taken from run 50
 (same record).
+(33) ``make signoff`` from a clean clone of commit 3a66809 (padding on at
+eq_mf by default), stopped during the partition's build when trial run 54
+showed that its chip tree stage would stop (closure, "Padding in the default
+flow, runs 53 to 55").
+(34) Trial of the chip's tree stage and global route of commit 3a66809, then
+with commit b4859d8's cts.tcl, on run 50's placement and partition views in
+a working tree; the figures are the global route's own repair line (same
+record).
+(35) ``make signoff`` from a clean clone of commit b4859d8, stopped when the
+chip's last setup pass stopped with RSZ-0074, then resumed in the same build
+at commit 21a8dcf, which reran the chip's routed repair chain and every
+sign-off item; sign-off's figures (same record).
 
 .. table:: Model and bench runs
 

@@ -1,59 +1,59 @@
 name,figure,value
 eq_mf,bench_mse_step_db,0.799
 eq_mf,bench_msym_per_s,11.4
-eq_mf,cell_area_um2,443661
+eq_mf,cell_area_um2,443681
 eq_mf,core_area_um2,1.27832e+06
 eq_mf,die_area_um2,1.31363e+06
 eq_mf,excepted_endpoints,2543
 eq_mf,exceptions,4
 eq_mf,hold_slack_ns,0.040102
 eq_mf,period_ns,7.2727
-eq_mf,power_mw,72.7477
-eq_mf,setup_slack_ns,0.233825
+eq_mf,power_mw,72.747
+eq_mf,setup_slack_ns,0.199099
 eq_mf,synth_cells,28690
 eq_mf,timed_endpoints,16344
-eq_mf,wire_length_um,2.19733e+06
+eq_mf,wire_length_um,2.19723e+06
 eq_mf_eco,bench_mse_step_db,0.799
 eq_mf_eco,bench_msym_per_s,11.4
-eq_mf_eco,cell_area_um2,449565
+eq_mf_eco,cell_area_um2,449617
 eq_mf_eco,core_area_um2,1.27832e+06
 eq_mf_eco,die_area_um2,1.31363e+06
 eq_mf_eco,excepted_endpoints,2569
 eq_mf_eco,exceptions,4
-eq_mf_eco,hold_slack_ns,0.05006
+eq_mf_eco,hold_slack_ns,0.052322
 eq_mf_eco,period_ns,7.2727
-eq_mf_eco,power_mw,73.2248
-eq_mf_eco,setup_slack_ns,0.174713
+eq_mf_eco,power_mw,73.2154
+eq_mf_eco,setup_slack_ns,0.159956
 eq_mf_eco,synth_cells,28828
 eq_mf_eco,timed_endpoints,16500
-eq_mf_eco,wire_length_um,2.24799e+06
+eq_mf_eco,wire_length_um,2.24811e+06
 savaii_eq,bench_mse_step_db,0.799
 savaii_eq,bench_msym_per_s,11.4
-savaii_eq,cell_area_um2,605326
+savaii_eq,cell_area_um2,604257
 savaii_eq,core_area_um2,2.85323e+06
 savaii_eq,die_area_um2,5712100
-savaii_eq,excepted_endpoints,16646
+savaii_eq,excepted_endpoints,16636
 savaii_eq,exceptions,17
-savaii_eq,hold_slack_ns,0.044713
+savaii_eq,hold_slack_ns,0.03564
 savaii_eq,max_delays_ns,200.909
 savaii_eq,period_ns,7.2727
-savaii_eq,power_mw,138.724
-savaii_eq,setup_slack_ns,0.094214
+savaii_eq,power_mw,138.71
+savaii_eq,setup_slack_ns,-0.013546
 savaii_eq,synth_cells,36222
-savaii_eq,timed_endpoints,29868
-savaii_eq,wire_length_um,3.36493e+06
+savaii_eq,timed_endpoints,29863
+savaii_eq,wire_length_um,3.36548e+06
 savaii_eq_eco,bench_mse_step_db,0.799
 savaii_eq_eco,bench_msym_per_s,11.4
-savaii_eq_eco,cell_area_um2,605326
+savaii_eq_eco,cell_area_um2,604257
 savaii_eq_eco,core_area_um2,2.85323e+06
 savaii_eq_eco,die_area_um2,5712100
-savaii_eq_eco,excepted_endpoints,16646
+savaii_eq_eco,excepted_endpoints,16636
 savaii_eq_eco,exceptions,17
-savaii_eq_eco,hold_slack_ns,-0.023398
+savaii_eq_eco,hold_slack_ns,0.03564
 savaii_eq_eco,max_delays_ns,200.909
 savaii_eq_eco,period_ns,7.2727
-savaii_eq_eco,power_mw,139.201
-savaii_eq_eco,setup_slack_ns,0.094214
+savaii_eq_eco,power_mw,139.179
+savaii_eq_eco,setup_slack_ns,-0.013546
 savaii_eq_eco,synth_cells,36222
-savaii_eq_eco,timed_endpoints,29868
-savaii_eq_eco,wire_length_um,3.36493e+06
+savaii_eq_eco,timed_endpoints,29863
+savaii_eq_eco,wire_length_um,3.36548e+06

@@ -21,7 +21,9 @@ the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
 routed partition of run 35 (`make picture-eq_mf`), with its six SRAMs and its
 ports on the west and east edges; runs 38, 43 and 45 rebuilt the partition
-byte for byte, so it shows their partition too. doc/savaii_eq_dfe_density.png
+byte for byte, so it shows their partition too; both pictures predate the
+padded partition and run 55's chip, and were not drawn again from them.
+doc/savaii_eq_dfe_density.png
 (`make density-picture`) maps the cell density of the DFE channel between
 the feedback macros on run 43, the run that meets setup at the chip.
 runs/run35_worst_path.txt keeps the DFE path that missed setup in runs 35
@@ -30,134 +32,108 @@ and 38, taken from sign-off's setup report.
 ## Status
 
 The design is **not signed off**. The RTL is frozen. The partition and its
-ECO are signed off. The chip and the chip-level ECO end **SIGNOFF OPEN** with
-nothing open but two 'tool:' rows, and the project's own clock-skew target is
-missed at both levels.
+tap-window ECO are signed off with the partition's clock latency padding,
+which now also meets the partition's skew target. The chip and the chip-level
+ECO end **SIGNOFF FAIL** in the same run on one setup endpoint (-0.014 ns),
+two loads (2.5 fF and 1.3 fF over) and the record.
 
-All figures below come from run 45: `make signoff` run once, from a clean
-clone of commit f38878a with an empty build folder, `NUM_CORES` fixed per
-item by mk/signoff.mk. It built both levels to GDS, built both ECO levels,
-ran `signoff run` at all four levels, the own checks and `make handoff`, in
-3 h 04 min (runs/closure.rst, "Full sign-off at commit f38878a, run 45").
-Its four final databases equal those of run 43 (commit 82ed8c4) byte for
-byte, and every sign-off figure is run 43's. Later commits add switches
-that are off in the flow, records, a fallback in the tap-window ECO's setup
-repair for when RSZ-3006 stops it, and one step of the default flow: a load
-pass after the partition's antenna stage, which buffers a driver over its
-load limit (below). The default flow has not been run again from a clean
-checkout since run 45.
+All figures below come from run 55: `make signoff` from a clean clone of
+commit b4859d8 with an empty build folder, `NUM_CORES` fixed per item by
+mk/signoff.mk. It built and signed off the partition and its ECO; the chip's
+last setup pass then stopped with RSZ-0074, so the clone was pulled to commit
+21a8dcf, whose only flow change lets that pass go on with sizing, and `make
+signoff` was started again in the same build folder. It reran the chip's
+routed repair chain, whose inputs had changed, and every sign-off item and
+own check (runs/closure.rst, "Padding in the default flow, runs 53 to 55").
+The figures are run 55's at commit 21a8dcf; later commits change only the
+records.
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
-  +0.258 ns, hold +0.048 ns. Its register skew of 0.675 ns at slow is over the
-  specification's 0.4 ns target (`make check-targets-eq_mf`, in
-  signoff/pending with five attempts, the last two below).
-- The tap-window ECO on it added 400 cells, resized one, moved none and
-  rerouted 825 nets (sign-off's figures), kept outline, pins, macros, grid and
-  LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.185 ns,
-  hold +0.054 ns.
-- The chip `savaii_eq` meets setup (+0.058 ns at slow), hold (+0.032 ns,
-  shift mode at fast, the worst over both modes and all corners), clock-pin
-  slew, load and slew. Its sign-off ends **SIGNOFF OPEN**: 29 checks passed
-  (DRC, LVS, antennas, IR drop, power, levels, crossings, equiv, gate-level
-  simulation and the record among them), open only routing and rtl under
-  their 'tool:' rows (below).
+  +0.199 ns, hold +0.040 ns, power 72.75 mW. Its register skew is 0.293 ns
+  at slow and 0.259 ns at fast, within the specification's 0.4 ns (`make
+  check-targets-eq_mf` passed).
+- The tap-window ECO on it added 421 cells, resized one, moved none and
+  rerouted 896 nets (sign-off's figures), kept outline, pins, macros, grid and
+  LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.160 ns,
+  hold +0.052 ns. Its register skew is 0.281 ns at slow.
+- The chip `savaii_eq` ends **SIGNOFF FAIL** (26 checks passed, DRC, LVS,
+  antennas, IR drop, power, levels, crossings, equiv and gate-level
+  simulation among them): setup -0.0135 ns at slow on one endpoint
+  (u_dfe.u_ff.update_product_i[14]), FB2's A_DOUT[40] at 66.52 fF against
+  64 fF and the correlator's cap_prev[9] at 301.3 fF against 300 fF, and the
+  record (excepted endpoints 16,636 against 16,646 recorded from run 50;
+  runs/signoff.csv now holds run 55's figures). Hold +0.036 ns (shift mode at
+  fast). rtl and routing stay open under their 'tool:' rows.
 - The chip-level ECO keeps the chip's database whole and reads the ECO
-  partition's views; frozen, levels, LVS and DRC pass, and it ends
-  **SIGNOFF OPEN** with 29 checks passed, open only the same two 'tool:'
-  rows.
-- The project's own checks in the same run passed: flat timing, scan shift
-  on the routed netlists, the four-state reset simulation, SRAM read slack
-  at both levels, the DFE update equivalence, the pad list and ring map, and
-  the signal layers. check-targets failed at both levels on clock skew alone,
-  the misses listed in signoff/pending.
-- `make handoff` wrote the views of all four levels (GDS, LEF, Liberty and
-  SPEF per corner, netlist, SDC per mode; 44 files) with a manifest naming
-  commit f38878a.
+  partition's views; it ends **SIGNOFF FAIL** on the same three items, with
+  hold at +0.036 ns (run 50's miss into the partition's reg_addr[1] is gone).
+- Own checks in the same run: scan shift on the routed netlists, the
+  four-state reset simulation, SRAM read slack at both levels, the DFE update
+  equivalence, the pad list and ring map, and the signal layers passed; flat
+  timing failed on the same -0.014 ns; check-targets passed at eq_mf and
+  failed at the chip on clock skew alone (listed in signoff/pending).
+- `make handoff` wrote the views of all four levels with a manifest.
+
+Run 45 (commit f38878a, the flow before the padding) had ended the chip and
+its ECO **SIGNOFF OPEN**, open only the two 'tool:' rows, and the partition
+and its ECO SIGNOFF PASS with 0.675 ns of partition skew; its figures are in
+runs/closure.rst ("Full sign-off at commit f38878a, run 45").
 
 **Release 1.0** is marked at commit 92c60e5 for the partition and its ECO
 (`signoff run --release` passed at eq_mf and eq_mf_eco in run 38, 29 checks
-each; runs 43 and 45 rebuilt the same partition databases). `signoff run --release`
-cannot pass at the chip or the chip-level ECO while 'tool:' rows are open.
-Earlier marks: 2262e85 (run 35) and 242797f (the partition alone).
+each). `signoff run --release` cannot pass at the chip or the chip-level ECO
+while checks fail or 'tool:' rows are open. Earlier marks: 2262e85 (run 35)
+and 242797f (the partition alone).
 
-| target | specification | measured, run 45 (commit f38878a) |
+| target | specification | measured, run 55 (commit 21a8dcf) |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.258 ns; eq_mf ECO +0.185 ns; chip +0.058 ns |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.048 ns; eq_mf ECO +0.054 ns; chip +0.053 ns in the functional mode |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.33 ns at slow, hold +0.032 ns at fast |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.199 ns; eq_mf ECO +0.160 ns; chip -0.014 ns (one endpoint, a miss) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.040 ns; eq_mf ECO +0.052 ns; chip +0.056 ns in the functional mode |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.25 ns at slow, hold +0.036 ns at fast |
 | reset recovery | met | met at both levels |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf +1.232 (u_dl1) to +1.457 ns; chip +0.730 (FB2) to +1.573 ns at slow (`make sram-read-slack-*`) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6 (u_tap1 +1.340 ns); chip met at all 5 at slow (`make sram-read-slack-*`) |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench) |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB (signoff bench) |
 | bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at every level |
 | gate-level simulation | passes | passed at every level |
-| scan shift on the routed netlists | every chain flushes | 8 chains of 824 to 826 cycles, 256 bits each, none wrong (`make scan-shift-routed`) |
+| scan shift on the routed netlists | every chain flushes | passed (`make scan-shift-routed`) |
 | four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.675 ns slow, 0.429 ns fast; chip 1.483 ns slow, 0.952 ns fast, 1.483 ns across the levels (`make check-targets`, misses) |
-| clock-pin slew, typical | 150 ps | chip 139.6 ps; eq_mf met |
-| shift-mode port skew | 1.5 ns | chip 1.397 ns, met |
-| static IR drop | 2% chip, 1% partition | eq_mf 0.22%; chip 1.91% |
-| power | (reported) | eq_mf 70.11 mW, eq_mf ECO 70.57 mW, chip 136.13 mW, chip ECO 136.58 mW |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.494 ns slow, 0.968 ns fast, 1.494 ns across the levels (`make check-targets`, misses) |
+| clock-pin slew, typical | 150 ps | chip 123.2 ps; eq_mf met |
+| shift-mode port skew | 1.5 ns | chip 1.400 ns, met |
+| static IR drop | 2% chip, 1% partition | eq_mf 0.25%; chip 1.95% |
+| power | (reported) | eq_mf 72.75 mW, eq_mf ECO 73.22 mW, chip 138.71 mW, chip ECO 139.18 mW |
+| load limits | met | met at eq_mf and its ECO; chip two pins over (66.52 fF of 64, 301.3 fF of 300) |
 | DRC, LVS, antennas | clean | clean at all four levels, with the partition's and the chip's fill |
 | equivalence, crossings, structure, constraints | pass | pass at all levels; chip rtl open on 36 registers as a 'tool:' row |
-| flat timing | met | func setup +0.058 ns at slow, func hold +0.053 ns at fast, shift hold +0.032 ns at fast (`make flat-timing`, both levels' sign-off netlists and parasitics) |
+| flat timing | met | func setup -0.014 ns at slow (a miss), hold met (`make flat-timing`) |
 
 The chip ECO's timing, clock, electrical and layout figures are the chip's,
-since it keeps the chip's database; its IR drop (1.92%) and power (136.58 mW)
+since it keeps the chip's database; its IR drop (1.96%) and power (139.18 mW)
 include the ECO partition.
 
-**Trials after run 43, off in the flow.** Commit 32ff91a adds regional clock
-trunks for the chip's far registers and two rules for the routed slew pass
-(runs/closure.rst, "Chip clock tree by regions, trial run 44"). Trial run 44,
-with them on, brought the chip's register skew at slow from 1.483 ns to
-0.852 ns on the routed, extracted database before the final stage, but two
-trunk buffers drove 11 and 9 loads against the kit's fanout limit of 8, 6
-pins broke their slew or load limit, and the last setup pass stopped twice
-with RSZ-0074; the fanout is now capped (not yet run). flow/clock_balance.tcl
-then adds clock latency padding behind CLOCK_BALANCE: chains of buffers
-ahead of the tree branches whose registers lead the latest one, at the tree
-stage and, at eq_mf, again after the strip buffers (runs/closure.rst, "Clock
-latency padding, trial runs 46 and 47"). On the partition, trial run 46b
-reached 0.426 ns at slow and 0.189 ns at fast on the routed and repaired
-database (0.675 and 0.429 ns in run 45), with the flow's setup at +0.302 ns;
-on the chip, with the trunks, trial run 47 read 0.157 ns at the tree stage
-and 1.015 ns at global route, and was not routed. Neither trial ran fill,
-the final stage or sign-off, so both stay off until a full run from a clean
-checkout shows them. With the switches off and the padding code in place,
-the tree stages of both levels rebuilt run 43's databases byte for byte,
-and the partition's global route stage rebuilt its cells, places and
-connections (its database file differs between runs 43 and 45 as well).
-
-**Padding on the routed database, runs 48 to 52, off in the flow.**
-flow/eq_mf/clock_routed.tcl pads the partition's early branches twice more on
-the routed database, on sign-off's extraction, before the routed repair
-(CLOCK_BALANCE_ROUTED; runs/closure.rst, "Clock latency padding on the
-routed database, trial runs 48 to 52"). Run 50, `make signoff` from a clean
-clone of commit e539ec1 with both switches on at eq_mf, met the skew target
-at the partition (0.293 ns at slow, 0.259 ns at fast), but the partition's
-and its ECO's sign-off failed: one register output at 302 fF against 300 fF
-after the antenna stage, and the record, since the padding buffers raised
-the partition's power from 70.11 to 72.75 mW. The load pass after the antenna stage,
-now in the flow, fixed the net; trial run 52 ran run 50's partition again
-from detailed routing with it and ended **SIGNOFF PASS** (29 checks, setup
-+0.199 ns, hold +0.040 ns, 0.293 ns of skew), with runs/signoff.csv's power
-taken from run 50 in its working tree only. Run 50's chip, on the padded
-partition, met setup (+0.094 ns) and hold (+0.045 ns) but failed FB2's
-A_DOUT[27] load (69.55 fF against 64 fF), the record (excepted endpoints)
-and levels, its skew across the levels rose to 1.623 ns, and the chip ECO
-missed hold by 0.023 ns into the partition's reg_addr[1]. The same padding at the chip
-(trial run 51) moved every register about 1 ns later against the SRAM clocks
-and started the routed setup repair at -3.329 ns, and was stopped. The
-switches stay off until one full run signs off with them and
-runs/signoff.csv takes that run's figures.
+**The flow's clock changes in run 55.** The partition pads its early clock
+branches with buffer chains at the tree stage, after the strip buffers and
+twice on the routed, extracted database (CLOCK_BALANCE and
+CLOCK_BALANCE_ROUTED, on since commit 3a66809; runs/closure.rst, "Clock
+latency padding, trial runs 46 and 47" and "Clock latency padding on the
+routed database, trial runs 48 to 52"), which raised its power from 70.11 to
+72.75 mW. The chip feeds the partition's clock pin by the partition's
+register insertion, from the earliest tree node when none leads by so much,
+and its load pass applies the SRAMs' bus load limits, which the flow's STA
+had left unchecked. The chip's own regional trunks and padding (trial runs
+44, 47 and 51) stay off.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Clock skew at registers: chip 1.483 ns at slow (six attempts on its tree;
-  the best routed figure 0.852 ns in trial run 44, not taken), partition
-  0.675 ns in the default flow (five attempts; run 50 from a clean checkout
-  met it at 0.293 ns with the padding on, but did not sign off, above).
+- Chip timing and loads in run 55: setup -0.014 ns on one endpoint, two
+  pins over their load limit by 2.5 fF and 1.3 fF, and so flat timing; each
+  is a margin between the flow's last setup and load passes, on the flow's
+  extraction, and sign-off's final figures (runs/closure.rst).
+- Clock skew at registers: chip 1.494 ns at slow (attempts on its tree in
+  signoff/pending; the best routed figure 0.852 ns in trial run 44, not
+  taken); the partition meets it since its padding.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
@@ -166,18 +142,20 @@ Open items, each also in signoff/pending or runs/ where it applies:
   registers as differing from the RTL behind the Booth-mapped products (`make
   equiv-dfe-update` proves all 36 equal to the RTL on the synthesized
   netlist, and equiv ties that netlist to the final one). Both were run again
-  alone with signoff 1.6d on run 43's chip, and in run 45, and read as
-  before.
+  alone with signoff 1.6d on run 43's chip, and in runs 45 and 55, and read
+  as before.
 - Weaknesses: in the default flow the slew pass (flow/eco_design.tcl) still
   puts a buffer in front of an input pin that is over its slew limit, which
   in runs 35, 38, 43 and 45 put sg13g2_buf_2 in front of FB2's clock pin and
   in front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose protection
   then applies to the buffer's short net; the rules of commit 32ff91a that
   avoid this are off with the trunks. The last setup pass's buffering can
-  stop with RSZ-0074 on a routed database (trial runs 41 and 44); runs 43 and
-  45 did not meet it. Clock latency padding raises the registers' insertion
-  against the SRAMs' (by about 0.8 ns at the chip in trial run 47), which the
-  SRAM write paths have not yet been read against.
+  stop with RSZ-0074 on a routed database (trial runs 41 and 44, run 55);
+  the chip's pass now goes on with sizing alone. The partition's padding
+  raises its registers' insertion against its SRAMs' (macros 1.265 to
+  2.050 ns, registers 2.327 to 2.620 ns at slow in run 55); its sign-off
+  timing, which includes the SRAM pins, and the SRAM read slack check
+  passed with it.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
