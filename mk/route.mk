@@ -133,14 +133,21 @@ TOP_LOGS = $(TOP)/logs/ihp-sg13g2/savaii_eq/base
 # register output that met by at least 0.059 ns before missed by 0.057 ns
 # (trial run 40), so the last setup pass runs once more after them (trial
 # run 42: +0.058 ns), and the antenna repair after that.
+# Two loads that met their limits in the eco stage's last load pass read
+# 66.52 fF against 64 and 301.3 fF against 300 at sign-off in run 55, after
+# legalization and the antenna diodes had changed the wiring around them, so
+# the load pass runs once more after the last setup pass, before the last
+# antenna repair, with the margin of LOAD_CAP_FACTOR.
 $(TOP)/final.key: $(TOP)/eco.done $(MF)/fill.done FORCE
-	$(call key,$(TOP)/eco.key $(MF_RESULTS)/6_final.gds flow/legalize.tcl flow/antennas.tcl scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
+	$(call key,$(TOP)/eco.key $(MF_RESULTS)/6_final.gds flow/legalize.tcl flow/antennas.tcl flow/savaii_eq/load_buffer.tcl scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
 $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ORFS) run RUN_SCRIPT=flow/legalize.tcl RUN_LOG_NAME_STEM=5_2_legalize
 	$(TOP_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_setup
 	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_STEM=final_setup ECO_LAST=1 \
 	  ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_setup
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_load
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_load
 	$(TOP_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas_again
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(TOP_RESULTS)/6_final.def); \

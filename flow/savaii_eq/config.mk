@@ -147,6 +147,9 @@ export HOLD_DELAY_MAX_CELLS = 4
 # a buffer beside each driver over its load limit, and beside each register
 # whose clock pin is over 140 ps at typical (the specification's 150 ps)
 export LOAD_BUFFER_CELL = sg13g2_buf_4
+# the load pass buffers a driver beyond 0.9 of its capacitance limit, since
+# legalization and the antenna stage change wires after it (run 55)
+export LOAD_CAP_FACTOR = 0.9
 export CLOCK_SLEW_LIMIT = 0.14
 export CLOCK_SLEW_CELL = sg13g2_buf_8
 # a last setup pass that may also buffer, to a small margin, then the load and

@@ -17,7 +17,19 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # A_DOUT[27] drove 70 fF in the chip's last load pass with no violation
 # reported, and sign-off read 69.55 fF against 64. Each bus limit of the
 # libraries loaded is therefore set on the bits of every instance.
+# LOAD_CAP_FACTOR (1 unless set) scales every capacitance limit, the output
+# pins' of the standard cells (their own max_capacitance, else the library's
+# default_max_capacitance) as well as the buses', so that the pass leaves a
+# margin for the stages after it. In run 55 FB2's A_DOUT[40] and the
+# correlator's cap_prev[9] met their limits in the chip's last load pass and
+# sign-off read 66.52 fF against 64 and 301.3 fF against 300, after the
+# legalization and antenna stages had changed their wires.
+set factor [expr {[info exists ::env(LOAD_CAP_FACTOR)] ? $::env(LOAD_CAP_FACTOR) : 1.0}]
+if {$factor <= 0 || $factor > 1} {
+  error "load buffer: LOAD_CAP_FACTOR $factor is not in (0, 1]"
+}
 set bus_limits 0
+set pin_limits 0
 foreach library $::env(LIB_FILES) {
   set stream [open $library]
   set text [read $stream]
@@ -31,13 +43,40 @@ foreach library $::env(LIB_FILES) {
       set bit [format {/%s\[[0-9]+\]$} $bus]
       foreach pin [get_pins -quiet [get_full_name $instance]/${bus}*] {
         if {![regexp $bit [get_full_name $pin]]} continue
-        sta::set_pin_capacitance_limit $pin max $limit
+        sta::set_pin_capacitance_limit $pin max [expr {$limit * $factor}]
         incr bus_limits
+      }
+    }
+  }
+  if {$factor == 1} continue
+  # every cell's output pins, from the pin group's own attributes, which
+  # stand before its first nested group
+  set default {}
+  regexp {default_max_capacitance\s*:\s*([0-9.]+)} $text -> default
+  set starts [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)} $text]
+  lappend starts [list [string length $text] [string length $text]]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set body [string range $text [lindex $starts $i 0] [expr {[lindex $starts [expr {$i + 1}] 0] - 1}]]
+    regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $body -> cell_name
+    set instances [get_cells -quiet -hierarchical -filter "ref_name == $cell_name"]
+    if {[llength $instances] == 0} continue
+    foreach {-> name attributes} [regexp -all -inline {\mpin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{([^\}]*)} $body] {
+      if {![regexp {direction\s*:\s*"?output"?} $attributes]} continue
+      if {![regexp {max_capacitance\s*:\s*([0-9.]+)} $attributes -> limit]} {
+        if {$default eq ""} continue
+        set limit $default
+      }
+      foreach instance $instances {
+        set pin [get_pins -quiet [get_full_name $instance]/$name]
+        if {[llength $pin] != 1} continue
+        sta::set_pin_capacitance_limit $pin max [expr {$limit * $factor}]
+        incr pin_limits
       }
     }
   }
 }
 puts "load buffer: bus capacitance limits set on $bus_limits pins"
+puts "load buffer: limits scaled by $factor, output pin limits set on $pin_limits pins"
 
 set cell $::env(LOAD_BUFFER_CELL)
 set report $::env(REPORTS_DIR)/eco_load_before.rpt

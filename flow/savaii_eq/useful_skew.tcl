@@ -28,11 +28,17 @@ proc q_slack {inst} {
   return $worst
 }
 
-# candidates: failing D pins of flip-flops, by leaf clock net
+# candidates: D pins of flip-flops below the margin, failing or not, by leaf
+# clock net. With failing pins alone, run 55 left u_dfe.u_ff.update_product_i[14]
+# (then met) on leaf net clknet_leaf_105_core_clk_regs while the five
+# registers beside it got a chain; the later passes cannot buffer on the
+# routed nets of its path (RSZ-0075 on each of its drivers), and after the
+# antenna stage it missed setup by 0.0135 ns at sign-off. On run 55's database
+# it now joins that leaf's chain (trial run 56).
 set groups [dict create]
 # the path ends are read first, since a later timing query frees them
 set ends {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
   lappend ends [get_full_name [$path pin]]
 }
 foreach end [lsort -unique $ends] {
