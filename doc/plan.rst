@@ -684,9 +684,13 @@ load; the partition's registers then arrive after the chip's median by the
 difference, which the spread across both levels shows.
 
 One exception to the balanced tree is allowed at the chip: a register whose
-input misses setup after the routed setup repair, while every path from its
-output keeps at least 1 ns of slack after the change, gets its clock later by
-a chain of buffers between its leaf net and its clock pin (useful skew). The
+input has less than 0.1 ns of setup slack after the routed setup repair,
+while every path from its output keeps at least 1 ns of slack after the
+change, gets its clock later by a chain of buffers between its leaf net and
+its clock pin (useful skew). Registers that meet by less than the margin are
+taken as well as failing ones, since the passes after it size cells but
+cannot buffer on the routed nets, and a register left at +0.05 ns missed by
+0.0135 ns after the antenna stage in run 55. The
 chain is sized so that the input reaches 0.1 ns of slack, and the hold
 repairs that follow take back whatever hold the later clock costs. The stage's
 log (5_2_eco_skew.log) lists the registers and their chains. On run 35's

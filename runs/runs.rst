@@ -103,6 +103,7 @@ Runs
    ECO  eq_mf     routed, sign-off b4859d8   +0.160 ns  0          +0.052 ns  0        0     n/a          closure (35)
    55   savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
    ECO  savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
+   56   savaii_eq useful skew      (36)      -0.049 ns  -0.049 ns  n/a        n/a      n/a   n/a          closure (36)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -224,6 +225,10 @@ record).
 chip's last setup pass stopped with RSZ-0074, then resumed in the same build
 at commit 21a8dcf, which reran the chip's routed repair chain and every
 sign-off item; sign-off's figures (same record).
+(36) Trial of commit 8119511's useful-skew stage and load pass in a working
+tree on copies of run 55's chip databases; the figures are an extraction of
+the useful-skew stage's routed database (closure, "Margins after the last
+passes, trial run 56 and run 57").
 
 .. table:: Model and bench runs
 
