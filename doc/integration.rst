@@ -89,8 +89,8 @@ The new Liberty views carry the partition's clock insertion after the ECO,
 which the ECO holds within the frozen registers' range. The chip's tree
 balance against the partition is checked again on the new views, by ``make
 check-targets-savaii_eq`` and the chip's ECO sign-off. The spread across both
-levels already misses its limit at the chip (1.494 ns at slow against
-0.4 ns in run 55), so that check can only show whether the ECO widens it.
+levels already misses its limit at the chip (1.502 ns at slow against
+0.4 ns in run 57), so that check can only show whether the ECO widens it.
 
 Chip level
 ----------
@@ -118,16 +118,16 @@ straps. Its signal connections are not planned in this design.
 Clocks
 ------
 
-.. table:: Clocks (insertion at the registers, make check-targets, run 55)
+.. table:: Clocks (insertion at the registers, make check-targets, run 57)
 
    ========= ==== ==================== ============================================ ===================== =====================
    clock     pad  period               registers                                    insertion, slow       insertion, fast
    ========= ==== ==================== ============================================ ===================== =====================
-   CORE_CLK  23   7.2727 ns,           3,768 at the chip level                      2.236 to 3.729 ns     0.966 to 1.934 ns
+   CORE_CLK  23   7.2727 ns,           3,768 at the chip level                      2.232 to 3.734 ns     0.965 to 1.930 ns
                   50 ns in shift mode  2,543 in eq_mf                               3.154 to 3.447 ns     1.404 to 1.663 ns
    RX_CLK    7    87.719 ns            215, DDR capture and FIFO write side         0.889 to 2.178 ns     0.374 to 1.320 ns
-   RING_CLK  55   100 ns               72, ring shift register and frame logic      0.884 to 0.893 ns     0.378 to 0.383 ns
-   OUT_CLK   36   87.2724 ns, output   13 output registers (OUT_LAUNCH)             4.375 to 4.381 ns     1.843 to 1.847 ns
+   RING_CLK  55   100 ns               72, ring shift register and frame logic      0.885 to 0.893 ns     0.378 to 0.383 ns
+   OUT_CLK   36   87.2724 ns, output   13 output registers (OUT_LAUNCH)             4.376 to 4.382 ns     1.844 to 1.848 ns
    ========= ==== ==================== ============================================ ===================== =====================
 
 RX_CLK and RING_CLK are asynchronous to CORE_CLK. Every crossing passes a
@@ -140,12 +140,12 @@ test clock muxes put the RX, ring and output registers on CORE_CLK.
 The partition's clock pin is fed from the chip's CORE_CLK tree, and its
 registers sit 2.327 to 2.620 ns behind its clock port at slow and 1.032 to
 1.291 ns at fast, its SRAM clock pins 1.265 to 2.050 ns at slow (``make
-check-targets-eq_mf`` on the partition alone, run 55, with its clock latency
+check-targets-eq_mf`` on the partition alone, runs 55 and 57, with its clock latency
 padding). The chip taps the pin by that register
-insertion, its slow view's maximum clock tree path; in run 55 no chip tree
+insertion, its slow view's maximum clock tree path; in runs 55 and 57 no chip tree
 node leads the median register by so much, and the pin is fed from the
 earliest node. The core clock's spread across both levels is then the
-chip's own, 1.494 ns at slow and 0.968 ns at fast (run 55), against the
+chip's own, 1.502 ns at slow and 0.965 ns at fast (run 57), against the
 specification's 0.4 ns, the partition's registers lying inside the chip's
 range. This is an open item of the chip.
 

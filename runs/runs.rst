@@ -104,6 +104,10 @@ Runs
    55   savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
    ECO  savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
    56   savaii_eq useful skew      (36)      -0.049 ns  -0.049 ns  n/a        n/a      n/a   n/a          closure (36)
+   57   eq_mf     routed, sign-off 8119511   +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (37)
+   ECO  eq_mf     routed, sign-off 8119511   +0.160 ns  0          +0.052 ns  0        0     n/a          closure (37)
+   57   savaii_eq routed, sign-off 8119511   +0.096 ns  0          +0.018 ns  n/a      0     n/a          closure (37)
+   ECO  savaii_eq routed, sign-off 8119511   +0.096 ns  0          +0.018 ns  n/a      0     n/a          closure (37)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -229,6 +233,8 @@ sign-off item; sign-off's figures (same record).
 tree on copies of run 55's chip databases; the figures are an extraction of
 the useful-skew stage's routed database (closure, "Margins after the last
 passes, trial run 56 and run 57").
+(37) ``make signoff`` from a clean clone of commit 8119511 with an empty
+build folder, run through without a stop; sign-off's figures (same record).
 
 .. table:: Model and bench runs
 

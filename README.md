@@ -14,39 +14,34 @@ and a 56-pad ring.
 
 ![Routed partition](doc/eq_mf_routed.png)
 
-The routed chip of run 43, whose databases run 45 rebuilt byte for byte
-(`make picture`): signal pads blue, supply pads
+The routed chip of run 57 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
-routed partition of run 35 (`make picture-eq_mf`), with its six SRAMs and its
-ports on the west and east edges; runs 38, 43 and 45 rebuilt the partition
-byte for byte, so it shows their partition too; both pictures predate the
-padded partition and run 55's chip, and were not drawn again from them.
+routed partition of run 57 (`make picture-eq_mf`), with its six SRAMs and its
+ports on the west and east edges.
 doc/savaii_eq_dfe_density.png
 (`make density-picture`) maps the cell density of the DFE channel between
-the feedback macros on run 43, the run that meets setup at the chip.
+the feedback macros on run 57, the run that closes the chip's setup.
 runs/run35_worst_path.txt keeps the DFE path that missed setup in runs 35
 and 38, taken from sign-off's setup report.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. The partition and its
-tap-window ECO are signed off with the partition's clock latency padding,
-which now also meets the partition's skew target. The chip and the chip-level
-ECO end **SIGNOFF FAIL** in the same run on one setup endpoint (-0.014 ns),
-two loads (2.5 fF and 1.3 fF over) and the record.
+The partition and its tap-window ECO are **signed off** (SIGNOFF PASS). The
+chip and the chip-level ECO end **SIGNOFF OPEN**: every check passed but
+two, and those two are 'tool:' rows in signoff/pending, where the check
+cannot judge this design and a project check stands in. So the chip levels
+are not signed off by the command; nothing else is open there. The RTL is
+frozen. One project target is missed: the chip's clock skew at registers
+(1.502 ns at slow against the specification's 0.4 ns), listed in
+signoff/pending.
 
-All figures below come from run 55: `make signoff` from a clean clone of
-commit b4859d8 with an empty build folder, `NUM_CORES` fixed per item by
-mk/signoff.mk. It built and signed off the partition and its ECO; the chip's
-last setup pass then stopped with RSZ-0074, so the clone was pulled to commit
-21a8dcf, whose only flow change lets that pass go on with sizing, and `make
-signoff` was started again in the same build folder. It reran the chip's
-routed repair chain, whose inputs had changed, and every sign-off item and
-own check (runs/closure.rst, "Padding in the default flow, runs 53 to 55").
-The figures are run 55's at commit 21a8dcf; later commits change only the
-records.
+All figures below come from run 57: `make signoff` from a clean clone of
+commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
+mk/signoff.mk, run through from 03:18 to 06:44 without a stop
+(runs/closure.rst, "Margins after the last passes, trial run 56 and run
+57"). Later commits change only the records and pictures.
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
   +0.199 ns, hold +0.040 ns, power 72.75 mW. Its register skew is 0.293 ns
@@ -55,43 +50,37 @@ records.
 - The tap-window ECO on it added 421 cells, resized one, moved none and
   rerouted 896 nets (sign-off's figures), kept outline, pins, macros, grid and
   LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.160 ns,
-  hold +0.052 ns. Its register skew is 0.281 ns at slow.
-- The chip `savaii_eq` ends **SIGNOFF FAIL** (26 checks passed, DRC, LVS,
-  antennas, IR drop, power, levels, crossings, equiv and gate-level
-  simulation among them): setup -0.0135 ns at slow on one endpoint
-  (u_dfe.u_ff.update_product_i[14]), FB2's A_DOUT[40] at 66.52 fF against
-  64 fF and the correlator's cap_prev[9] at 301.3 fF against 300 fF, and the
-  record (excepted endpoints 16,636 against 16,646 recorded from run 50;
-  runs/signoff.csv now holds run 55's figures). Hold +0.036 ns (shift mode at
-  fast). rtl and routing stay open under their 'tool:' rows.
+  hold +0.052 ns.
+- The chip `savaii_eq` ends **SIGNOFF OPEN** (29 checks passed, DRC, LVS,
+  antennas, IR drop, power, electrical, slack, levels, crossings, equiv,
+  record and gate-level simulation among them; open rtl and routing under
+  their 'tool:' rows): setup +0.096 ns at slow, hold +0.018 ns (shift mode
+  at fast), +0.057 ns in the functional mode at fast.
 - The chip-level ECO keeps the chip's database whole and reads the ECO
-  partition's views; it ends **SIGNOFF FAIL** on the same three items, with
-  hold at +0.036 ns (run 50's miss into the partition's reg_addr[1] is gone).
-- Own checks in the same run: scan shift on the routed netlists, the
-  four-state reset simulation, SRAM read slack at both levels, the DFE update
-  equivalence, the pad list and ring map, and the signal layers passed; flat
-  timing failed on the same -0.014 ns; check-targets passed at eq_mf and
-  failed at the chip on clock skew alone (listed in signoff/pending).
-- `make handoff` wrote the views of all four levels with a manifest.
+  partition's views; it ends **SIGNOFF OPEN** on the same two 'tool:' rows,
+  with the same timing.
+- Own checks in the same run: flat timing, scan shift on the routed
+  netlists, the four-state reset simulation, SRAM read slack at both levels,
+  the DFE update equivalence, the pad list and ring map, and the signal
+  layers passed; check-targets passed at eq_mf and failed at the chip on
+  clock skew alone (listed in signoff/pending).
+- `make handoff` wrote the 44 views of all four levels with a manifest
+  naming commit 8119511.
 
-Run 45 (commit f38878a, the flow before the padding) had ended the chip and
-its ECO **SIGNOFF OPEN**, open only the two 'tool:' rows, and the partition
-and its ECO SIGNOFF PASS with 0.675 ns of partition skew; its figures are in
-runs/closure.rst ("Full sign-off at commit f38878a, run 45").
+**Release 1.0** is marked at commit 8119511, whose figures this README
+gives. `signoff run --release` passed on run 57's build at eq_mf and, from
+the patched tree, at eq_mf_eco (29 checks each). It was not run at the chip
+or the chip-level ECO: the release bars allow nothing open, and their two
+'tool:' rows are open. Earlier marks: 92c60e5 (run 38, the partition and
+its ECO), 2262e85 (run 35) and 242797f (the partition alone).
 
-**Release 1.0** is marked at commit 92c60e5 for the partition and its ECO
-(`signoff run --release` passed at eq_mf and eq_mf_eco in run 38, 29 checks
-each). `signoff run --release` cannot pass at the chip or the chip-level ECO
-while checks fail or 'tool:' rows are open. Earlier marks: 2262e85 (run 35)
-and 242797f (the partition alone).
-
-| target | specification | measured, run 55 (commit 21a8dcf) |
+| target | specification | measured, run 57 (commit 8119511) |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.199 ns; eq_mf ECO +0.160 ns; chip -0.014 ns (one endpoint, a miss) |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.040 ns; eq_mf ECO +0.052 ns; chip +0.056 ns in the functional mode |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.25 ns at slow, hold +0.036 ns at fast |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.199 ns; eq_mf ECO +0.160 ns; chip and chip ECO +0.096 ns |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.040 ns; eq_mf ECO +0.052 ns; chip +0.057 ns in the functional mode |
+| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.24 ns at slow, hold +0.018 ns at fast |
 | reset recovery | met | met at both levels |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6 (u_tap1 +1.340 ns); chip met at all 5 at slow (`make sram-read-slack-*`) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (`make sram-read-slack-*`) |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench) |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB (signoff bench) |
 | bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at every level |
@@ -99,63 +88,66 @@ and 242797f (the partition alone).
 | scan shift on the routed netlists | every chain flushes | passed (`make scan-shift-routed`) |
 | four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.494 ns slow, 0.968 ns fast, 1.494 ns across the levels (`make check-targets`, misses) |
-| clock-pin slew, typical | 150 ps | chip 123.2 ps; eq_mf met |
-| shift-mode port skew | 1.5 ns | chip 1.400 ns, met |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (`make check-targets`, misses) |
+| clock-pin slew, typical | 150 ps | chip 122.7 ps; eq_mf met |
+| shift-mode port skew | 1.5 ns | chip 1.394 ns, met |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.25%; chip 1.95% |
-| power | (reported) | eq_mf 72.75 mW, eq_mf ECO 73.22 mW, chip 138.71 mW, chip ECO 139.18 mW |
-| load limits | met | met at eq_mf and its ECO; chip two pins over (66.52 fF of 64, 301.3 fF of 300) |
+| power | (reported) | eq_mf 72.75 mW, eq_mf ECO 73.22 mW, chip 138.73 mW, chip ECO 139.19 mW |
+| load limits | met | met at all four levels |
 | DRC, LVS, antennas | clean | clean at all four levels, with the partition's and the chip's fill |
 | equivalence, crossings, structure, constraints | pass | pass at all levels; chip rtl open on 36 registers as a 'tool:' row |
-| flat timing | met | func setup -0.014 ns at slow (a miss), hold met (`make flat-timing`) |
+| flat timing | met | func setup +0.096 ns at slow, shift hold +0.018 ns at fast (`make flat-timing`) |
 
 The chip ECO's timing, clock, electrical and layout figures are the chip's,
-since it keeps the chip's database; its IR drop (1.96%) and power (139.18 mW)
+since it keeps the chip's database; its IR drop (1.96%) and power (139.19 mW)
 include the ECO partition.
 
-**The flow's clock changes in run 55.** The partition pads its early clock
+**The flow's changes behind run 57.** The partition pads its early clock
 branches with buffer chains at the tree stage, after the strip buffers and
 twice on the routed, extracted database (CLOCK_BALANCE and
-CLOCK_BALANCE_ROUTED, on since commit 3a66809; runs/closure.rst, "Clock
-latency padding, trial runs 46 and 47" and "Clock latency padding on the
-routed database, trial runs 48 to 52"), which raised its power from 70.11 to
-72.75 mW. The chip feeds the partition's clock pin by the partition's
-register insertion, from the earliest tree node when none leads by so much,
-and its load pass applies the SRAMs' bus load limits, which the flow's STA
-had left unchecked. The chip's own regional trunks and padding (trial runs
-44, 47 and 51) stay off.
+CLOCK_BALANCE_ROUTED; runs/closure.rst, "Clock latency padding, trial runs
+46 and 47" and "Clock latency padding on the routed database, trial runs 48
+to 52"), which raised its power from 70.11 to 72.75 mW. The chip feeds the
+partition's clock pin by the partition's register insertion, from the
+earliest tree node when none leads by so much, and its load pass applies the
+SRAMs' bus load limits, which the flow's STA had left unchecked. Since
+commit 8119511 the chip's useful-skew stage takes every register below its
+0.1 ns margin, and its load passes work to 0.9 of each limit and run once
+more after the final setup pass: in run 55 the antenna stage's rerouting
+had taken one endpoint from +0.003 to -0.014 ns and two loads over their
+limits after the last passes, which cannot buffer on the routed nets. The
+chip's own regional trunks and padding (trial runs 44, 47 and 51) stay off.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- Chip timing and loads in run 55: setup -0.014 ns on one endpoint, two
-  pins over their load limit by 2.5 fF and 1.3 fF, and so flat timing; each
-  is a margin between the flow's last setup and load passes, on the flow's
-  extraction, and sign-off's final figures (runs/closure.rst).
-- Clock skew at registers: chip 1.494 ns at slow (attempts on its tree in
+- Clock skew at registers: chip 1.502 ns at slow (attempts on its tree in
   signoff/pending; the best routed figure 0.852 ns in trial run 44, not
   taken); the partition meets it since its padding.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
-  signal-layers`: no router wire of a signal net above Metal5);
-  `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE tap-update
-  registers as differing from the RTL behind the Booth-mapped products (`make
-  equiv-dfe-update` proves all 36 equal to the RTL on the synthesized
-  netlist, and equiv ties that netlist to the final one). Both were run again
-  alone with signoff 1.6d on run 43's chip, and in runs 45 and 55, and read
-  as before.
+  signal-layers`: no router wire of a signal net above Metal5, 37,240 of
+  37,296 routed signal nets on Metal5 and below in run 57, the rest the
+  pads' own pins); `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE
+  tap-update registers as differing from the RTL behind the Booth-mapped
+  products (`make equiv-dfe-update` proves all 36 equal to the RTL on the
+  synthesized netlist, and equiv ties that netlist to the final one). Both
+  were run again alone with signoff 1.6d on run 43's chip, and in runs 45,
+  55 and 57, and read as before.
 - Weaknesses: in the default flow the slew pass (flow/eco_design.tcl) still
   puts a buffer in front of an input pin that is over its slew limit, which
   in runs 35, 38, 43 and 45 put sg13g2_buf_2 in front of FB2's clock pin and
   in front of two antenna diodes (ANTENNA_362, ANTENNA_363), whose protection
   then applies to the buffer's short net; the rules of commit 32ff91a that
-  avoid this are off with the trunks. The last setup pass's buffering can
-  stop with RSZ-0074 on a routed database (trial runs 41 and 44, run 55);
-  the chip's pass now goes on with sizing alone. The partition's padding
+  avoid this are off with the trunks. The chip's setup passes after the
+  useful-skew stage cannot buffer on a routed database (RSZ-0075 on every
+  driver, then RSZ-0074; trial runs 41, 44 and 56, run 55) and go on with
+  sizing alone, so setup after them rests on the margins left before; the
+  chip's setup margin in run 57 is 0.096 ns. The partition's padding
   raises its registers' insertion against its SRAMs' (macros 1.265 to
-  2.050 ns, registers 2.327 to 2.620 ns at slow in run 55); its sign-off
-  timing, which includes the SRAM pins, and the SRAM read slack check
-  passed with it.
+  2.050 ns, registers 2.327 to 2.620 ns at slow in runs 55 and 57); its
+  sign-off timing, which includes the SRAM pins, and the SRAM read slack
+  check passed with it.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
 ## RTL freeze
