@@ -113,7 +113,7 @@ $(TOP)/place.done: $(TOP)/place.key
 	@touch $@
 
 $(TOP)/cts.key: $(TOP)/place.done FORCE
-	$(call key,$(TOP)/place.key flow/savaii_eq/cts.tcl flow/clock_balance.tcl,savaii_eq,clock tree)
+	$(call key,$(TOP)/place.key flow/savaii_eq/cts.tcl flow/clock_balance.tcl flow/savaii_eq/balance_sinks.tcl,savaii_eq,clock tree)
 $(TOP)/cts.done: $(TOP)/cts.key
 	$(TOP_ORFS) do-cts
 	@touch $@

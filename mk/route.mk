@@ -91,17 +91,23 @@ $(TOP)/route.done: $(TOP)/route.key
 # the chip's repair, one corner a session as for the partition, so that the
 # forwarded clock's latency is that of the corner repaired
 $(TOP)/eco.key: $(TOP)/route.done FORCE
-	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/savaii_eq/eco_repair.tcl flow/savaii_eq/eco_route.tcl flow/savaii_eq/useful_skew.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/clock_slew.tcl constraints/savaii_eq_shift.sdc,savaii_eq,finishing)
+	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/savaii_eq/eco_repair.tcl flow/savaii_eq/eco_route.tcl flow/savaii_eq/useful_skew.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/clock_slew.tcl flow/savaii_eq/clock_routed.tcl flow/savaii_eq/clock_test.tcl flow/savaii_eq/balance_sinks.tcl flow/clock_balance.tcl constraints/savaii_eq_shift.sdc,savaii_eq,finishing)
 $(TOP)/eco.done: $(TOP)/eco.key
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_clock1
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_clock1 CLOCK_BALANCE_ROUTED_PASS=1 RUN_LOG_NAME_STEM=5_2_eco_clock1
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 RUN_LOG_NAME_STEM=5_2_eco_extract_clock2
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 ECO_OUTPUT=5_2_route_clock2 CLOCK_BALANCE_ROUTED_PASS=2 RUN_LOG_NAME_STEM=5_2_eco_clock2
+	cp constraints/savaii_eq_shift.sdc $(TOP_RESULTS)/5_2_shift.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock2 RUN_LOG_NAME_STEM=5_2_eco_extract_clock_test
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_test.tcl CORNERS=slow ECO_SDC=5_2_shift.sdc ECO_INPUT=5_2_route_clock2 ECO_OUTPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_clock_test
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_extract_setup
+	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_clock ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_skew
 	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/useful_skew.tcl CORNERS=slow ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route_skew RUN_LOG_NAME_STEM=5_2_eco_skew
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_skew RUN_LOG_NAME_STEM=5_2_eco_extract_hold
 	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_skew ECO_OUTPUT=5_2_route_hold RUN_LOG_NAME_STEM=5_2_eco_hold
-	cp constraints/savaii_eq_shift.sdc $(TOP_RESULTS)/5_2_shift.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_hold RUN_LOG_NAME_STEM=5_2_eco_extract_shift_slow
 	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/hold_delay.tcl CORNERS=slow ECO_SDC=5_2_shift.sdc ECO_STEM=shift_slow ECO_INPUT=5_2_route_hold ECO_OUTPUT=5_2_route_shift RUN_LOG_NAME_STEM=5_2_eco_shift_slow
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_shift RUN_LOG_NAME_STEM=5_2_eco_extract_shift_fast

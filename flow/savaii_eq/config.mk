@@ -109,13 +109,28 @@ export CLOCK_TRUNKS = 0
 # CLOCK_TRUNK_RADIUS um of one another share a trunk
 export CLOCK_LATE_LIMIT = 0.15
 export CLOCK_TRUNK_RADIUS = 400
-# clock latency padding (flow/clock_balance.tcl), off in the default flow
+# clock latency padding (flow/clock_balance.tcl), off in the default flow, at
+# the tree stage and, with CLOCK_BALANCE_ROUTED, twice on the routed database
+# (flow/savaii_eq/clock_routed.tcl), up to the latest register of either
+# level. Trial run 58 set CLOCK_BALANCE=1 CLOCK_BALANCE_ROUTED=1
+# CLOCK_BALANCE_MACROS=1 CLOCK_PARTITION_INSERTION=2.620 CLOCK_TRUNKS=1
+# GATE_EARLY_LIMIT=0.1 USEFUL_CLOCK_WINDOW=0.38 ECO_CLOCK_BUFFER=sg13g2_buf_8
+# ECO_SLEW_AT_DRIVER=1: the registers met the spread limit and setup did not
 export CLOCK_BALANCE = 0
 export CLOCK_BALANCE_QUANTILE = 1.0
 export CLOCK_BALANCE_STEP = 0.07
 export CLOCK_BALANCE_DELAY = 0.155
 export CLOCK_BALANCE_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_PASSES = 3
+# with CLOCK_BALANCE_MACROS the SRAMs' clock pins are padded with the
+# registers, at the lead that they have before the pass
+export CLOCK_BALANCE_MACROS = 0
+# the partition's latest register behind its clock pin at slow, where its
+# view's maximum clock tree path reads less (flow/savaii_eq/balance_sinks.tcl);
+# empty takes the view's figure
+export CLOCK_PARTITION_INSERTION =
+export CLOCK_BALANCE_ROUTED = 0
+export CLOCK_BALANCE_FENCE_REACH = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/savaii_eq/route.tcl
@@ -141,6 +156,10 @@ export USEFUL_SETUP_MARGIN = 0.1
 export USEFUL_Q_RESERVE = 1.0
 export USEFUL_CELL = sg13g2_buf_2
 export USEFUL_MAX_STAGES = 8
+# with a window, in ns, no clock goes beyond the earliest register's insertion
+# plus the window, and a failing path's launch register may take its clock
+# earlier instead (useful_skew.tcl); empty for none
+export USEFUL_CLOCK_WINDOW =
 # shift-mode hold by delay cells at the failing pins only
 export HOLD_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_DELAY_MAX_CELLS = 4

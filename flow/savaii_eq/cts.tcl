@@ -283,7 +283,7 @@ if {$repeaters} {
   estimate_parasitics -placement
 }
 
-# regional trunks (CLOCK_TRUNKS, trial run 44; not in the chip's default flow)
+# regional trunks (CLOCK_TRUNKS, trial runs 44 and 58; not in the chip's default flow)
 if {$trunks_on} {
 # Repeaters' registers lie behind the long wire, later than the median register
 # by its delay (the receive unit's by 0.6 to 1.0 ns at this stage in run 35).
@@ -462,11 +462,14 @@ if {$moved} {
 }
 
 # clock latency padding (CLOCK_BALANCE, off in the default flow), last, on
-# the finished tree; the partition's clock pin counts as a register whose
-# arrival is the pin's plus the partition's registers' insertion
+# the finished tree, with the sinks and target of
+# flow/savaii_eq/balance_sinks.tcl
 if {$::env(CLOCK_BALANCE)} {
   source flow/clock_balance.tcl
-  set ::balance_extra_sinks [list [list $clock_pin [lindex $insertion 1]]]
+  source flow/savaii_eq/balance_sinks.tcl
+  set ::balance_extra_sinks [::chip_balance_sinks CORE_CLK]
+  set ::balance_target_file $::env(RESULTS_DIR)/clock_balance_tree_target.txt
+  ::chip_balance_target CORE_CLK $::balance_target_file
   puts "clock balance: [::balance_clock CORE_CLK] buffers added"
 }
 
