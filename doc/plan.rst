@@ -683,6 +683,18 @@ leads by enough, and the pin is fed from the earliest node with a free
 load; the partition's registers then arrive after the chip's median by the
 difference, which the spread across both levels shows.
 
+The chip's tree as built spreads its registers by 1.5 ns at slow, which
+misses the limit (signoff/pending). The flow holds a padded variant behind
+CLOCK_BALANCE and CLOCK_BALANCE_ROUTED, which are off by default. It pads
+every branch with sg13g2_buf_2 chains up to the latest register of either
+level, at the tree stage and twice on the routed database. The partition's
+registers count at the pin's arrival plus their latest insertion, and each
+SRAM clock pin counts at the lead over the median register that it has
+before the pass. The test clock muxes get a chain on their test input for
+the shift mode, and useful skew stays within 0.38 ns of the earliest
+register. The variant met the limit in trial run 58 and missed setup there,
+as the closure runs' record describes.
+
 One exception to the balanced tree is allowed at the chip: a register whose
 input has less than 0.1 ns of setup slack after the routed setup repair,
 while every path from its output keeps at least 1 ns of slack after the

@@ -98,7 +98,7 @@ Runs
    51   savaii_eq routed clock     (31)      -3.329 ns  -202.2 ns  n/a        n/a      n/a   n/a          closure (31)
    52   eq_mf     routed, sign-off (32)      +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (32)
    53   eq_mf     stopped          3a66809   n/a        n/a        n/a        n/a      n/a   n/a          closure (33)
-   54   savaii_eq global route    (34)      -1.528 ns  -207.1 ns  n/a        n/a      n/a   n/a          closure (34)
+   54   savaii_eq global route     (34)      -1.528 ns  -207.1 ns  n/a        n/a      n/a   n/a          closure (34)
    55   eq_mf     routed, sign-off b4859d8   +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (35)
    ECO  eq_mf     routed, sign-off b4859d8   +0.160 ns  0          +0.052 ns  0        0     n/a          closure (35)
    55   savaii_eq routed, sign-off 21a8dcf   -0.014 ns  -0.014 ns  +0.036 ns  n/a      0     n/a          closure (35)
@@ -108,6 +108,11 @@ Runs
    ECO  eq_mf     routed, sign-off 8119511   +0.160 ns  0          +0.052 ns  0        0     n/a          closure (37)
    57   savaii_eq routed, sign-off 8119511   +0.096 ns  0          +0.018 ns  n/a      0     n/a          closure (37)
    ECO  savaii_eq routed, sign-off 8119511   +0.096 ns  0          +0.018 ns  n/a      0     n/a          closure (37)
+   58   savaii_eq clock tree       (38)      -0.342 ns  -12.2 ns   -3.776 ns  n/a      n/a   n/a          closure (38)
+   58   savaii_eq global route     (38)      -0.878 ns  -91.9 ns   -3.533 ns  n/a      n/a   n/a          closure (38)
+   58   savaii_eq routed, sign-off (38)      -0.178 ns  -0.318 ns  +0.035 ns  n/a      0     n/a          closure (38)
+   58b  savaii_eq routed, final    (39)      -0.030 ns  -0.1 ns    n/a        n/a      n/a   n/a          closure (38)
+   58c  savaii_eq routed, sign-off (40)      -0.067 ns  -0.086 ns  n/a        n/a      n/a   n/a          closure (38)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -235,6 +240,19 @@ the useful-skew stage's routed database (closure, "Margins after the last
 passes, trial run 56 and run 57").
 (37) ``make signoff`` from a clean clone of commit 8119511 with an empty
 build folder, run through without a stop; sign-off's figures (same record).
+(38) Trial of the padded chip tree of commit 8e63bac, without its
+test-clock stage and launch-side useful skew, with the switches on, in a
+working tree on copies of run 57's placement and partition views, from the
+tree stage to the final database; the tree stage's and global route's
+figures are their repair lines (setup, then hold at fast), the routed ones
+sign-off's (closure, "Chip clock latency padding with the partition and the
+SRAMs, trial runs 58 to 58c").
+(39) Trial run 58's routed database from its setup repair on, with the
+launch-side useful skew; the figure is the final stage's setup pass line
+(same record).
+(40) Trial run 58's routed database after its routed padding sessions, with
+commit 8e63bac's test-clock stage and every later stage; ``signoff run
+--only slack,clocks,electrical`` (same record).
 
 .. table:: Model and bench runs
 

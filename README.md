@@ -41,7 +41,11 @@ All figures below come from run 57: `make signoff` from a clean clone of
 commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
 mk/signoff.mk, run through from 03:18 to 06:44 without a stop
 (runs/closure.rst, "Margins after the last passes, trial run 56 and run
-57"). Later commits change only the records and pictures.
+57"). Later commits change the records and pictures, and add the padded
+chip clock tree of trial runs 58 to 58c behind switches that are off in the
+default flow; with them off the chip's tree stage writes run 57's database
+byte for byte (4_1_cts.odb compared by SHA-1), and the routed stages that
+they add copy the database unchanged (not run through the whole chain).
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
   +0.199 ns, hold +0.040 ns, power 72.75 mW. Its register skew is 0.293 ns
@@ -88,7 +92,7 @@ its ECO), 2262e85 (run 35) and 242797f (the partition alone).
 | scan shift on the routed netlists | every chain flushes | passed (`make scan-shift-routed`) |
 | four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (`make check-targets`, misses) |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (`make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which misses setup) |
 | clock-pin slew, typical | 150 ps | chip 122.7 ps; eq_mf met |
 | shift-mode port skew | 1.5 ns | chip 1.394 ns, met |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.25%; chip 1.95% |
@@ -121,8 +125,20 @@ chip's own regional trunks and padding (trial runs 44, 47 and 51) stay off.
 Open items, each also in signoff/pending or runs/ where it applies:
 
 - Clock skew at registers: chip 1.502 ns at slow (attempts on its tree in
-  signoff/pending; the best routed figure 0.852 ns in trial run 44, not
-  taken); the partition meets it since its padding.
+  signoff/pending). Trial run 58 padded every branch up to the latest
+  register of either level and met the limit on its final database (0.311
+  ns at slow, 0.303 ns at fast, 0.332 ns across the levels), but its chip
+  failed sign-off on setup (-0.178 ns, u_dfe.u_ff.first_slot to
+  update_product_i[18], which then gets too little useful skew) and on the
+  shift-mode port skew (1.786 ns, the output registers behind their test
+  clock mux). Trial run 58c, with launch-side useful skew and a test clock
+  chain for the output registers, kept the limit (0.291 ns) and still
+  missed setup by 0.067 ns on the same path and the shift-mode port skew at
+  1.646 ns, now on the receive registers (runs/closure.rst). The padded tree
+  is not taken into the default flow. The next steps named there are a copy
+  of first_slot for the product's sample select (an RTL change) and an
+  earlier test clock for the receive unit. The partition meets the limit
+  since its padding.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
