@@ -47,6 +47,7 @@ module eq_dfe_ff (
   logic [3:0]  use_tap;
   logic        first_slot;
   logic        last_sample;
+  logic        update_alt;
   logic        sum_slot;
   logic        sum_first;
   logic        sum_end;
@@ -61,6 +62,7 @@ module eq_dfe_ff (
       use_tap <= '0;
       first_slot <= 1'b1;
       last_sample <= 1'b0;
+      update_alt <= 1'b1;
       sum_slot <= 1'b0;
       sum_first <= 1'b0;
       sum_end <= 1'b0;
@@ -71,6 +73,7 @@ module eq_dfe_ff (
       use_tap <= slot;
       first_slot <= slot == 4'd11;
       last_sample <= slot == 4'd9;
+      update_alt <= (slot == 4'd11) || (slot == 4'd9);
       sum_slot <= (dfe_frame && (slot >= 4'd2)) || (dfe_spill && (slot == 4'd0));
       sum_first <= dfe_frame && (slot == 4'd2);
       sum_end <= dfe_spill && (slot == 4'd1);
@@ -252,13 +255,16 @@ module eq_dfe_ff (
   logic [15:0]        next_i;
   logic [15:0]        next_q;
 
+  // the update sample is in place 3 except in slot 0 (place 2) and in the
+  // slot of tap 10's product (oldest); update_alt, set for either, has the
+  // outer select to itself, so that first_slot's other loads (the head, the
+  // frame gate and the ring write) stay off the product's path, which missed
+  // setup by 0.178 ns behind first_slot's buffered fanout once the chip's
+  // clock tree was balanced (trial run 58, closure runs' record)
   always_comb begin
     sample_update = ring[3];
-    if (first_slot) begin
-      sample_update = ring[2];
-    end
-    if (last_sample) begin
-      sample_update = oldest;
+    if (update_alt) begin
+      sample_update = last_sample ? oldest : ring[2];
     end
   end
 

@@ -4,9 +4,19 @@
 # the test input of their clock mux, behind trees that the padding of the
 # core registers does not reach. In trial run 58 the output registers were
 # clocked at 1.666 ns against a mean of 3.452 ns over every register, and
-# sign-off's shift-mode port skew read 1.786 ns against 1.5 ns. Each mux whose
-# registers lead that mean by more than CLOCK_BALANCE_STEP gets a chain of
-# CLOCK_BALANCE_CELL buffers ahead of its test input, which only that mode uses.
+# sign-off's shift-mode port skew read 1.786 ns against 1.5 ns; in trial run
+# 58c, after a chain ahead of the output registers' mux, the receive unit's
+# falling-edge registers read 5.125 ns against a mean of 3.479 ns, since the
+# input pad passes CORE_CLK's falling edge about 1.2 ns later than its rising
+# edge at slow and their mux took its test input from a padded leaf.
+# Each mux's registers, at the edge that clocks each of them, are centred on
+# the mean of every CORE_CLK register: a mux whose registers' midpoint leads
+# that mean by more than CLOCK_BALANCE_STEP gets a chain of CLOCK_BALANCE_CELL
+# buffers ahead of its test input, which only that mode uses; one whose
+# midpoint lags by more takes its test input from an earlier net of the
+# buffers that feed it (one with fewer than 8 loads), the buffers left
+# without a load are removed, and a chain makes up what the earlier net
+# gives too much.
 if {!$::env(CLOCK_BALANCE_ROUTED)} {
   puts "clock test muxes: off (CLOCK_BALANCE_ROUTED 0)"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
@@ -75,31 +85,128 @@ foreach inst $::eco_kept {
   $inst setPlacementStatus LOCKED
 }
 set added {}
+set stale {}
+set moves {}
 set n 0
 foreach mux $muxes {
   set registers [::mux_registers [[$mux findITerm X] getNet]]
-  set mean [::mean_arrival $registers]
-  if {$mean eq ""} {
+  set arrivals {}
+  foreach pin $registers {
+    set arrival [::balance_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
     error "clock test muxes: no CORE_CLK arrival behind [$mux getName]"
   }
-  set lack [expr {$all - $mean}]
-  set count [expr {$lack < $::env(CLOCK_BALANCE_STEP) ? 0 : int(floor($lack / $::env(CLOCK_BALANCE_DELAY) + 0.5))}]
+  set arrivals [lsort -real $arrivals]
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  set middle [expr {($low + $high) / 2.0}]
+  set lag [expr {$middle - $all}]
+  set a1 [[$mux findITerm A1] getNet]
+  set a1_arrival [::balance_arrival [get_pins [$mux getName]/A1]]
+  if {$a1_arrival eq ""} {
+    error "clock test muxes: no CORE_CLK arrival at [$mux getName]/A1"
+  }
+  set want [expr {$a1_arrival - $lag}]
+  set feed ""
+  if {$lag > $::env(CLOCK_BALANCE_STEP)} {
+    # walk up through the buffers that feed the test input
+    set net $a1
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+      set input [[$buffer findITerm A] getNet]
+      if {$input eq "NULL"} break
+      set arrival [::balance_arrival [get_pins [$buffer getName]/A]]
+      if {$arrival eq ""} break
+      set loads 0
+      foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads < 8} {
+        set feed $input
+        set feed_arrival $arrival
+        if {$arrival <= $want} break
+      }
+      set net $input
+    }
+  }
+  if {$feed ne ""} {
+    set extra [expr {$want - $feed_arrival}]
+    set count [expr {$extra < $::env(CLOCK_BALANCE_STEP) ? 0 : int(floor($extra / $::env(CLOCK_BALANCE_DELAY) + 0.5))}]
+    set how [format "test input from %s at %.3f ns (was %.3f ns)" [$feed getName] $feed_arrival $a1_arrival]
+  } else {
+    set count [expr {-$lag < $::env(CLOCK_BALANCE_STEP) ? 0 : int(floor(-$lag / $::env(CLOCK_BALANCE_DELAY) + 0.5))}]
+    set how [format "test input at %.3f ns" $a1_arrival]
+  }
   set box [$mux getBBox]
   set x [ord::dbu_to_microns [$box xMin]]
   set y [ord::dbu_to_microns [$box yMin]]
+  # the chain's first buffer, or the test input itself, is the pin that moves
+  set head [get_pins [$mux getName]/A1]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [get_pins [$mux getName]/A1] \
       -location [list $x $y] -buffer_name clock_test_[incr n]_ -net_name clock_test_net
     set net [[$mux findITerm A1] getNet]
     $net setSigType CLOCK
-    lappend added [[[$net getFirstOutput] getInst] getName]
+    set buffer [[$net getFirstOutput] getInst]
+    lappend added [$buffer getName]
+    if {$i == 0} {
+      set head [get_pins [$buffer getName]/A]
+    }
   }
-  puts [format "clock test muxes: %s, %d registers at %.3f ns against %.3f ns, %d buffers" \
-    [$mux getName] [llength $registers] $mean $all $count]
+  if {$feed ne ""} {
+    lappend moves [list $head $a1 $feed]
+    lappend added [$mux getName]
+  }
+  puts [format "clock test muxes: %s, %d registers at %.3f to %.3f ns (midpoint %.3f) against a mean of %.3f ns, %s, %d buffers" \
+    [$mux getName] [llength $registers] $low $high $middle $all $how $count]
+}
+# the moves come after every insert_buffer, which the estimator refuses
+# once the timer's netlist has been edited otherwise (EST-0104); buffers left
+# without a load go, up to a net that still has one
+foreach move $moves {
+  lassign $move head net feed
+  disconnect_pin [get_nets [$net getName]] $head
+  connect_pin [get_nets [$feed getName]] $head
+  lappend stale $net $feed
+  while {1} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+    set input [[$buffer findITerm A] getNet]
+    puts "clock test muxes: removed [$buffer getName] ([[$buffer getMaster] getName])"
+    set stale [lsearch -all -inline -not -exact $stale $net]
+    set ::eco_kept [lsearch -all -inline -not -exact $::eco_kept $buffer]
+    set net_name [$net getName]
+    delete_instance [get_cells [$buffer getName]]
+    delete_net [get_nets $net_name]
+    if {$input eq "NULL"} break
+    lappend stale $input
+    set net $input
+  }
+}
+# the nets that lost the test input are routed again
+foreach net $stale {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
 foreach inst $::eco_kept {
   $inst setPlacementStatus PLACED
 }
-puts "clock test muxes: [llength $added] buffers added"
+puts "clock test muxes: $n buffers added, [expr {[llength $added] - $n}] test inputs moved"
 eco_route_finish $added clock_test
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
