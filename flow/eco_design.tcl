@@ -24,11 +24,13 @@ if {[info exists ::env(ECO_VIOLATORS_ONLY)] && [sta::max_slew_violation_count] =
 # existing cells keep their places
 set block [ord::get_db_block]
 set kept {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set before [llength [$block getInsts]]
 
@@ -92,11 +94,36 @@ if {[info exists ::env(ECO_VIOLATORS_ONLY)]} {
     incr index
   }
 }
+# repair_design resizes cells in place, and a larger master that stays
+# LOCKED overlaps its neighbour: in run 59 a21oi_1 and nor3_1 grew into the
+# cells beside them, and the detailed router spent over an hour on the
+# shorts. Resized cells are legalized with the new ones, as in eco_repair.tcl,
+# and the nets of new and resized cells are routed again.
+set resized {}
+foreach inst $kept {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
+  }
+}
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+set touched 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, [llength $resized] resized, $touched wires destroyed"
 global_route -end_incremental -allow_congestion
 global_connect
 
