@@ -683,17 +683,27 @@ leads by enough, and the pin is fed from the earliest node with a free
 load; the partition's registers then arrive after the chip's median by the
 difference, which the spread across both levels shows.
 
-The chip's tree as built spreads its registers by 1.5 ns at slow, which
-misses the limit (signoff/pending). The flow holds a padded variant behind
-CLOCK_BALANCE and CLOCK_BALANCE_ROUTED, which are off by default. It pads
-every branch with sg13g2_buf_2 chains up to the latest register of either
-level, at the tree stage and twice on the routed database. The partition's
-registers count at the pin's arrival plus their latest insertion, and each
-SRAM clock pin counts at the lead over the median register that it has
-before the pass. The test clock muxes get a chain on their test input for
-the shift mode, and useful skew stays within 0.38 ns of the earliest
-register. The variant met the limit in trial run 58 and missed setup there,
-as the closure runs' record describes.
+The tree builder's own tree spread the chip's registers by 1.5 ns at slow
+(run 57), so the flow pads it (CLOCK_BALANCE, CLOCK_BALANCE_ROUTED). Every
+branch gets an sg13g2_buf_2 chain up to the latest register of either level,
+at the tree stage and twice on the routed database. The partition's
+registers count at the pin's arrival plus their latest insertion
+(CLOCK_PARTITION_INSERTION, 2.620 ns, check-targets' figure on the
+partition's final database, since its slow view's maximum clock tree path
+reads 2.189 ns), and each SRAM clock pin counts at the lead over the median
+register that it has before the pass. Regional trunks feed late groups of
+registers from earlier tree nodes. Useful skew stays within 0.38 ns of the
+earliest register.
+
+In shift mode the test clock muxes put the receive, ring and output
+registers on CORE_CLK behind trees of their own, which the padding does not
+reach. A stage on the routed database centres each mux's registers, each at
+the edge that clocks it, on the mean of every CORE_CLK register: a chain
+ahead of the test input of a mux whose registers lead, and for one whose
+registers lag, a test input taken from an earlier net of the buffers that
+feed it. The receive unit needs the latter, since the input pad passes
+CORE_CLK's falling edge about 1.2 ns later than its rising edge at slow and
+its falling-edge registers carry that difference (trial run 58c).
 
 One exception to the balanced tree is allowed at the chip: a register whose
 input has less than 0.1 ns of setup slack after the routed setup repair,

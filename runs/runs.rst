@@ -113,6 +113,12 @@ Runs
    58   savaii_eq routed, sign-off (38)      -0.178 ns  -0.318 ns  +0.035 ns  n/a      0     n/a          closure (38)
    58b  savaii_eq routed, final    (39)      -0.030 ns  -0.1 ns    n/a        n/a      n/a   n/a          closure (38)
    58c  savaii_eq routed, sign-off (40)      -0.067 ns  -0.086 ns  n/a        n/a      n/a   n/a          closure (38)
+   58d  savaii_eq routed clock     (41)      n/a        n/a        n/a        n/a      n/a   n/a          closure (41)
+   59   eq_mf     routed, sign-off 2767dcf   +0.199 ns  0          +0.040 ns  0        0     58.4%        closure (42)
+   ECO  eq_mf     routed, sign-off 2767dcf   +0.160 ns  0          +0.052 ns  0        0     n/a          closure (42)
+   59   savaii_eq clock tree       2767dcf   -0.472 ns  -24.8 ns   -3.511 ns  n/a      n/a   n/a          closure (42)
+   59   savaii_eq global route     2767dcf   -0.922 ns  -171.3 ns  -3.569 ns  n/a      n/a   n/a          closure (42)
+   59t  savaii_eq global route     2767dcf   -0.922 ns  -171.3 ns  -3.569 ns  n/a      n/a   n/a          closure (42)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -253,6 +259,17 @@ launch-side useful skew; the figure is the final stage's setup pass line
 (40) Trial run 58's routed database after its routed padding sessions, with
 commit 8e63bac's test-clock stage and every later stage; ``signoff run
 --only slack,clocks,electrical`` (same record).
+(41) Trial of commit 2767dcf's test-clock stage on trial run 58c's routed
+database after its padding sessions (5_2_route_clock2), 4 threads; its
+figures are the stage's lines and the registers' shift-mode insertion on its
+extraction (closure, "The eighth attempt: the product sample's own select
+and earlier test clocks, trial run 58d and run 59").
+(42) ``make signoff`` from a clean clone of commit 2767dcf with an empty
+build folder, started at 13:18 and stopped at the session's end in the
+chip's routed repair chain; the partition's rows are sign-off's, the chip's
+its repair lines (setup, then hold at fast). Run 59t: the chip alone at the
+same commit with 6 threads on run 57's partition, stopped in detailed
+routing (same record).
 
 .. table:: Model and bench runs
 

@@ -41,11 +41,18 @@ All figures below come from run 57: `make signoff` from a clean clone of
 commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
 mk/signoff.mk, run through from 03:18 to 06:44 without a stop
 (runs/closure.rst, "Margins after the last passes, trial run 56 and run
-57"). Later commits change the records and pictures, and add the padded
-chip clock tree of trial runs 58 to 58c behind switches that are off in the
-default flow; with them off the chip's tree stage writes run 57's database
-byte for byte (4_1_cts.odb compared by SHA-1), and the routed stages that
-they add copy the database unchanged (not run through the whole chain).
+57"). Later commits change the records and pictures, and commit 2767dcf
+changes the design and the chip's flow: the padded chip clock tree of trial
+runs 58 to 58c is on in the default flow, the DFE's update product selects
+its sample with a register of its own (an RTL change, the record of trial
+run 58 being its reason), and the shift-mode test clock stage takes a
+lagging mux's test input from an earlier net. Run 59, `make signoff` from a
+clean clone of commit 2767dcf, signed off the partition and its ECO with run
+57's figures and was stopped in the chip's routed repair chain at the
+session's end (runs/closure.rst, "The eighth attempt: the product sample's
+own select and earlier test clocks, trial run 58d and run 59"). So the
+chip's figures below are those of commit 8119511's flow and RTL; the
+chip of the current default flow has no sign-off figures yet.
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
   +0.199 ns, hold +0.040 ns, power 72.75 mW. Its register skew is 0.293 ns
@@ -92,7 +99,7 @@ its ECO), 2262e85 (run 35) and 242797f (the partition alone).
 | scan shift on the routed netlists | every chain flushes | passed (`make scan-shift-routed`) |
 | four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (`make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which misses setup) |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (`make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which missed setup; the padded tree is the default flow since commit 2767dcf, not yet signed off) |
 | clock-pin slew, typical | 150 ps | chip 122.7 ps; eq_mf met |
 | shift-mode port skew | 1.5 ns | chip 1.394 ns, met |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.25%; chip 1.95% |
@@ -120,7 +127,8 @@ commit 8119511 the chip's useful-skew stage takes every register below its
 more after the final setup pass: in run 55 the antenna stage's rerouting
 had taken one endpoint from +0.003 to -0.014 ns and two loads over their
 limits after the last passes, which cannot buffer on the routed nets. The
-chip's own regional trunks and padding (trial runs 44, 47 and 51) stay off.
+chip's own regional trunks and padding (trial runs 44, 47 and 51) were off
+in run 57; commit 2767dcf turns them on with the padded tree.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
@@ -134,11 +142,15 @@ Open items, each also in signoff/pending or runs/ where it applies:
   clock mux). Trial run 58c, with launch-side useful skew and a test clock
   chain for the output registers, kept the limit (0.291 ns) and still
   missed setup by 0.067 ns on the same path and the shift-mode port skew at
-  1.646 ns, now on the receive registers (runs/closure.rst). The padded tree
-  is not taken into the default flow. The next steps named there are a copy
-  of first_slot for the product's sample select (an RTL change) and an
-  earlier test clock for the receive unit. The partition meets the limit
-  since its padding.
+  1.646 ns, now on the receive registers (runs/closure.rst). Commit
+  2767dcf fixes both causes (a select register of its own for the
+  product's sample, and the receive unit's test input from an earlier net:
+  0.962 ns from the mean on trial run 58c's database, trial run 58d) and
+  makes the padded tree the default. Run 59 of that commit was stopped
+  before the chip's sign-off; its detailed router was still clearing 4 to 7
+  shorts on Metal1 to Metal2 after the routed load and slew repair
+  (5_2_eco_design) when the session ended, where run 57 took 6 minutes. The
+  partition meets the limit since its padding.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
