@@ -265,8 +265,8 @@ figures are the stage's lines and the registers' shift-mode insertion on its
 extraction (closure, "The eighth attempt: the product sample's own select
 and earlier test clocks, trial run 58d and run 59").
 (42) ``make signoff`` from a clean clone of commit 2767dcf with an empty
-build folder, started at 13:18 and stopped at the session's end in the
-chip's routed repair chain; the partition's rows are sign-off's, the chip's
+build folder, started at 13:18 and stopped by hand at 17:07 in the chip's
+routed load and slew repair (5_2_eco_design), not converging; the partition's rows are sign-off's, the chip's
 its repair lines (setup, then hold at fast). Run 59t: the chip alone at the
 same commit with 6 threads on run 57's partition, stopped in detailed
 routing (same record).
