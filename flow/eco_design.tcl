@@ -94,6 +94,42 @@ if {[info exists ::env(ECO_VIOLATORS_ONLY)]} {
     incr index
   }
 }
+# A driver that repair_design leaves over its load limit takes the next
+# larger size of its cell: in run 60 the ECO's u_window.window_first[2]
+# (sg13g2_sdfrbpq_1, 300 fF) read 300 fF after the repair, which reported 5
+# capacitance violations and sized or buffered none, and sign-off read
+# 304.1 fF on the final database.
+set report $::env(REPORTS_DIR)/eco_cap_after.rpt
+report_check_types -max_capacitance -violators > $report
+set stream [open $report]
+set pins {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend pins $name
+  }
+}
+close $stream
+foreach name $pins {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> stem size]} {
+    puts "eco: $name over its load limit, no larger size of $master"
+    continue
+  }
+  set done 0
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size || [llength [get_lib_cells -quiet */$stem$larger]] == 0} continue
+    replace_cell [$inst getName] $stem$larger
+    puts "eco: $name over its load limit, $master upsized to $stem$larger"
+    set done 1
+    break
+  }
+  if {!$done} {
+    puts "eco: $name over its load limit, no larger size of $master"
+  }
+}
 # repair_design resizes cells in place, and a larger master that stays
 # LOCKED overlaps its neighbour: in run 59 a21oi_1 and nor3_1 grew into the
 # cells beside them, and the detailed router spent over an hour on the
