@@ -119,6 +119,12 @@ Runs
    59   savaii_eq clock tree       2767dcf   -0.472 ns  -24.8 ns   -3.511 ns  n/a      n/a   n/a          closure (42)
    59   savaii_eq global route     2767dcf   -0.922 ns  -171.3 ns  -3.569 ns  n/a      n/a   n/a          closure (42)
    59t  savaii_eq global route     2767dcf   -0.922 ns  -171.3 ns  -3.569 ns  n/a      n/a   n/a          closure (42)
+   60   eq_mf     routed, sign-off 7c143fc   +0.318 ns  0          +0.036 ns  0        0     n/a          closure (43)
+   ECO  eq_mf     routed, sign-off 7c143fc   +0.145 ns  0          +0.017 ns  0        0     n/a          closure (43)
+   60   savaii_eq clock tree       7c143fc   -0.472 ns  -24.8 ns   -3.511 ns  n/a      n/a   n/a          closure (43)
+   60   savaii_eq global route     7c143fc   -0.922 ns  -171.3 ns  -3.569 ns  n/a      n/a   n/a          closure (43)
+   60   savaii_eq routed clock     7c143fc   -6.004 ns  -1386.9 ns n/a        n/a      n/a   n/a          closure (43)
+   60e  eq_mf     ECO, sign-off    (44)      +0.141 ns  0          +0.018 ns  0        0     n/a          closure (43)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -270,6 +276,17 @@ routed load and slew repair (5_2_eco_design), not converging; the partition's ro
 its repair lines (setup, then hold at fast). Run 59t: the chip alone at the
 same commit with 6 threads on run 57's partition, stopped in detailed
 routing (same record).
+(43) ``make signoff`` from a clean clone of commit 7c143fc with an empty
+build folder, started at 17:29 and not completed; the partition's rows are
+sign-off's (the ECO's ended SIGNOFF FAIL on one load, u_window.window_first[2]
+at 304.1 fF against 300 fF), the chip's its repair lines, the last the routed
+setup repair's starting line after the padding sessions (closure, "Run 60
+and trial run 60e: the resized cells legalized, and a register over its load
+limit").
+(44) Commit 81fda99's flow/eco_design.tcl on a copy of run 60's ECO database,
+the ECO's finishing chain from 5_2_route_drt with 6 threads, then ``signoff
+run signoff/eq_mf_eco.toml -j 4`` in a copy of the patched tree: SIGNOFF PASS,
+29 checks (same record).
 
 .. table:: Model and bench runs
 

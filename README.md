@@ -46,13 +46,20 @@ changes the design and the chip's flow: the padded chip clock tree of trial
 runs 58 to 58c is on in the default flow, the DFE's update product selects
 its sample with a register of its own (an RTL change, the record of trial
 run 58 being its reason), and the shift-mode test clock stage takes a
-lagging mux's test input from an earlier net. Run 59, `make signoff` from a
-clean clone of commit 2767dcf, signed off the partition and its ECO with run
-57's figures and was stopped in the chip's routed repair chain at the
-session's end (runs/closure.rst, "The eighth attempt: the product sample's
-own select and earlier test clocks, trial run 58d and run 59"). So the
-chip's figures below are those of commit 8119511's flow and RTL; the
-chip of the current default flow has no sign-off figures yet.
+lagging mux's test input from an earlier net. Run 59 of that commit
+was stopped in the chip's routed load and slew repair, whose resized cells
+overlapped their neighbours; commit 28ce5bb legalizes them. Run 60, `make
+signoff` from a clean clone of commit 7c143fc, signed off the partition
+(setup +0.318 ns, hold +0.036 ns) and passed that repair at the chip in 11
+minutes, but its partition ECO failed on one load (u_window.window_first[2],
+304.1 fF against 300 fF; commit 81fda99 upsizes such a driver, and trial run
+60e of it signed the ECO off), and its chip's routed setup repair started at
+-6.004 ns behind one padding buffer of the routed padding session that was
+placed beyond its load and drives 0.55 pF. Run 60 was not completed
+(runs/closure.rst, "Run 60 and trial run 60e: the resized cells legalized,
+and a register over its load limit"). So the chip's figures below are those
+of commit 8119511's flow and RTL; the chip of the current default flow has
+no sign-off figures yet.
 
 - The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
   +0.199 ns, hold +0.040 ns, power 72.75 mW. Its register skew is 0.293 ns
@@ -146,11 +153,13 @@ Open items, each also in signoff/pending or runs/ where it applies:
   2767dcf fixes both causes (a select register of its own for the
   product's sample, and the receive unit's test input from an earlier net:
   0.962 ns from the mean on trial run 58c's database, trial run 58d) and
-  makes the padded tree the default. Run 59 of that commit was stopped
-  before the chip's sign-off; its detailed router was still clearing 4 to 7
-  shorts on Metal1 to Metal2 after the routed load and slew repair
-  (5_2_eco_design) when the session ended, where run 57 took 6 minutes. The
-  partition meets the limit since its padding.
+  makes the padded tree the default. Run 59 of that commit was stopped in
+  the routed load and slew repair (resized cells left overlapping, fixed by
+  commit 28ce5bb), and run 60 reached the chip's routed setup repair at
+  -6.004 ns, where the first routed padding session had put
+  clock_pad_1239314 75 um beyond its load with 0.55 pF on its output
+  (u_dfe.u_ff.use_i registers at up to 7.516 ns); the cause of that load is
+  not yet read. The partition meets the limit since its padding.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
@@ -160,8 +169,8 @@ Open items, each also in signoff/pending or runs/ where it applies:
   tap-update registers as differing from the RTL behind the Booth-mapped
   products (`make equiv-dfe-update` proves all 36 equal to the RTL on the
   synthesized netlist, and equiv ties that netlist to the final one). Both
-  were run again alone with signoff 1.6d on run 43's chip, and in runs 45,
-  55 and 57, and read as before.
+  were run again alone with signoff 1.6d on run 43's chip and on run 57's
+  chip, and in runs 45, 55 and 57, and read as before.
 - Weaknesses: in the default flow the slew pass (flow/eco_design.tcl) still
   puts a buffer in front of an input pin that is over its slew limit, which
   in runs 35, 38, 43 and 45 put sg13g2_buf_2 in front of FB2's clock pin and
