@@ -158,8 +158,10 @@ Open items, each also in signoff/pending or runs/ where it applies:
   commit 28ce5bb), and run 60 reached the chip's routed setup repair at
   -6.004 ns, where the first routed padding session had put
   clock_pad_1239314 75 um beyond its load with 0.55 pF on its output
-  (u_dfe.u_ff.use_i registers at up to 7.516 ns); the cause of that load is
-  not yet read. The partition meets the limit since its padding.
+  (u_dfe.u_ff.use_i registers at up to 7.516 ns): the session's
+  incremental route laid its input and output nets 2,153 um and 2,574 um
+  long between cells within 160 um of each other; why it detoured is not
+  yet read. The partition meets the limit since its padding.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
