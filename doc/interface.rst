@@ -211,7 +211,7 @@ named. Outputs are registered. These names are used by the chip top.
    ring_do                      out     1
    clk                          in      1
    regs_rst_n                   in      1      RST_N synchronized to the core (registers)
-   ring_core_rst_n              in      1      RING_RST_N and RST_N synchronized to the core
+   ring_clear_n                 in      1      RING_RST_N and RST_N as a synchronous clear of the core side
    core_rst_n                   in      1      core datapath reset, to answer for units in reset
    rx_soft_reset,               out     1      CTRL bits
    core_soft_reset,
@@ -245,7 +245,7 @@ named. Outputs are registered. These names are used by the chip top.
    fifo_rst_n                        out   RST_N and no soft reset, core domain (FIFO read side)
    rx_rst_n                          out   RST_N and no soft reset, RX domain
    ring_rst_n                        out   RST_N and RING_RST_N, ring domain
-   ring_core_rst_n                   out   RST_N and RING_RST_N, core domain
+   ring_clear_n                      out   RST_N and RING_RST_N, core domain, asserted and released on CORE_CLK
    ================================= ===== ================================================================
 
 In TEST_MODE every reset output is RST_N itself.

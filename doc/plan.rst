@@ -144,11 +144,18 @@ Receive unit
 ------------
 
 RX_D is captured on both edges of RX_CLK, I on the rising edge and Q on the
-following falling edge. The pair is written into an 8-entry asynchronous FIFO
-with Gray-coded pointers on the next rising edge. Each entry holds I, Q and a
+following falling edge. The pair is written into a four-entry ring on the next
+rising edge, and the ring's write pointer crosses to CORE_CLK in Gray code. The
+core side takes each new pair one cycle after the synchronized pointer shows
+it and writes it into an 8-entry FIFO, whose entries hold I, Q and a
 discontinuity flag. When the FIFO is full, the sample is dropped and the
 sticky status bit RX_OVERFLOW is set. The next sample written after a drop, or
-the first after the write side leaves reset, carries the discontinuity flag.
+the first after a reset of the FIFO, carries the discontinuity flag.
+
+RX_CLK stops whenever the demodulator has no symbols, so the RX_CLK side takes
+no value from the core side. Whether a sample is kept is decided on the core
+side alone, against the FIFO's own fill, and a stop of any length never drops
+a sample.
 
 Segment sync is found from the sign of I, zero counting as positive. The
 segment sync pattern (+5, -5, -5, +5) gives the sign pattern (+, -, -, +) on
@@ -460,8 +467,8 @@ Clocks and modes
    ========== ================== =========================== ======================================
 
 RX_CLK and RING_CLK are asynchronous to CORE_CLK. Every crossing uses
-``eq_sync`` (two flip-flops), the Gray-coded RX FIFO, or the toggle handshake
-of the ring. In ``shift`` mode TEST_MODE is high, and the test clock muxes
+``eq_sync`` (two flip-flops), the receive ring's Gray-coded pointer, or the
+toggle handshake of the ring. In ``shift`` mode TEST_MODE is high, and the test clock muxes
 (``eq_clk_mux``) put the RX, ring and output registers on CORE_CLK, which runs
 at 20 MHz. Clock gates (``eq_clk_gate``, sg13g2_slgcp_1) gate registers that
 change once a symbol or only during estimation. Their test enable is
@@ -493,25 +500,27 @@ part of eq_mf, so they are the only control registers that a core soft reset
 returns to their reset values (0 and 109).
 
 After its release the RX side drops the samples of the first three RX_CLK
-periods, while the release and the read side's ready flag pass their
-synchronizers, so the first sample accepted is the one sent in the fourth
-period. A reset on either side of the RX FIFO clears both pointers. It is asserted on
-both sides and released by each side's synchronizer. Until both sides are out
-of reset the read side sees the FIFO empty and the write side drops samples.
-The first sample written afterwards carries the discontinuity flag.
+periods, while the release passes its synchronizer and the ring's writes wait
+two more rising edges, so the first sample accepted is the one sent in the
+fourth period. A reset of the RX FIFO clears the ring and the FIFO on both
+sides. It is asserted on both sides and released by each side's synchronizer,
+and the core side leaves reset first. The first sample written afterwards
+carries the discontinuity flag.
 
 While the core datapath is in reset, the register decoder answers every access
 to it (reads return zero, writes are dropped), so no ring access waits on a
 unit in reset.
 
 RING_RST_N resets the ring domain. It also reaches the core side of the
-handshake through its own synchronizer. The core side lets an access that has
+handshake through its own reset synchronizer and then a second two-stage
+synchronizer, so the core side takes it only as a synchronous clear and no
+register there changes in mid-cycle. The core side lets an access that has
 already started complete, then clears its toggle state, and reports its reset
 back to the ring domain, which stays in reset until that report arrives. The
-request toggle passes through two more stages than the ring reset, and the
-ring reset also clears those stages, so a toggle that changes because of
-RING_RST_N never starts an access, however short the reset pulse. In
-TEST_MODE RING_RST_N is masked as the soft resets are.
+request toggle passes through two more stages than the clear, and the clear
+also clears those stages, so a toggle that changes because of RING_RST_N never
+starts an access, however short the reset pulse. In TEST_MODE RING_RST_N is
+masked as the soft resets are.
 
 In TEST_MODE every domain reset and the partition's ``rst_n`` come straight
 from RST_N, and the soft resets are masked, so no scanned register drives a

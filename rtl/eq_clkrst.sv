@@ -14,7 +14,7 @@ module eq_clkrst (
   output logic fifo_rst_n,
   output logic rx_rst_n,
   output logic ring_rst_n,
-  output logic ring_core_rst_n
+  output logic ring_clear_n
 );
 
   logic core_soft;
@@ -22,6 +22,7 @@ module eq_clkrst (
   logic core_arst_n;
   logic fifo_arst_n;
   logic ring_arst_n;
+  logic ring_core_rst_n;
 
   // test clock muxes
   eq_clk_mux u_rx_clk_mux (
@@ -77,6 +78,16 @@ module eq_clkrst (
     .test_mode(test_mode),
     .test_rst_n(rst_n_in),
     .rst_n(ring_core_rst_n)
+  );
+
+  // The core side of the ring takes the ring reset as a synchronous clear.
+  // Cleared asynchronously, its registers would drop terms that registers
+  // reset by RST_N alone sample on the same edge, and could split an access.
+  eq_sync u_ring_core_sync (
+    .clk(core_clk),
+    .rst_n(regs_rst_n),
+    .d(ring_core_rst_n),
+    .q(ring_clear_n)
   );
 
   // rx domain

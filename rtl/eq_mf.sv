@@ -105,8 +105,8 @@ module eq_mf #(
 
   assign swap = frame_end && symbol_frame && field_sync && shadow_pending;
 
-  // a ready mark in the cycle of the swap belongs to the bank that has just
-  // gone live, so the swap clears it
+  // a ready mark in the cycle of the swap comes after the limit for that swap,
+  // so it stays pending for the next field sync
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       symbol_count <= '0;
@@ -124,7 +124,7 @@ module eq_mf #(
       if (swap) begin
         live_bank <= !live_bank;
         live_valid <= 1'b1;
-        shadow_pending <= 1'b0;
+        shadow_pending <= shadow_ready || status_mark;
       end else if (shadow_ready || status_mark) begin
         shadow_pending <= 1'b1;
       end

@@ -6,7 +6,7 @@ module eq_ring (
   output logic        ring_do,
   input  logic        clk,
   input  logic        regs_rst_n,
-  input  logic        ring_core_rst_n,
+  input  logic        ring_clear_n,
   input  logic        core_rst_n,
   output logic        rx_soft_reset,
   output logic        core_soft_reset,
@@ -80,7 +80,7 @@ module eq_ring (
   eq_ring_access u_access (
     .clk(clk),
     .regs_rst_n(regs_rst_n),
-    .ring_core_rst_n(ring_core_rst_n),
+    .ring_clear_n(ring_clear_n),
     .core_rst_n(core_rst_n),
     .request_toggle(request_toggle),
     .command_write(command_write),

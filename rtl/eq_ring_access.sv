@@ -1,7 +1,7 @@
 module eq_ring_access (
   input  logic        clk,
   input  logic        regs_rst_n,
-  input  logic        ring_core_rst_n,
+  input  logic        ring_clear_n,
   input  logic        core_rst_n,
   input  logic        request_toggle,
   input  logic        command_write,
@@ -48,16 +48,18 @@ module eq_ring_access (
   // request toggle from the ring domain
   eq_sync u_request_sync (
     .clk(clk),
-    .rst_n(ring_core_rst_n),
+    .rst_n(regs_rst_n),
     .d(request_toggle),
     .q(request_synced)
   );
 
-  // two stages more than the ring reset synchronizer, and cleared by the ring
-  // reset too, because a pulse shorter than two cycles would otherwise leave
-  // the old toggle in flight after the core side has cleared its own
-  always_ff @(posedge clk or negedge ring_core_rst_n) begin
-    if (!ring_core_rst_n) begin
+  // The ring reset clears the ring side's toggle at once. Two stages here,
+  // cleared with the ring reset, keep that change from reaching the access
+  // sequence as a request, since the clear arrives through two stages too.
+  always_ff @(posedge clk or negedge regs_rst_n) begin
+    if (!regs_rst_n) begin
+      request_delay <= '0;
+    end else if (!ring_clear_n) begin
       request_delay <= '0;
     end else begin
       request_delay <= {request_delay[0], request_synced};
@@ -67,8 +69,10 @@ module eq_ring_access (
   assign request_level = request_delay[1];
 
   // reset report to the ring domain
-  always_ff @(posedge clk or negedge ring_core_rst_n) begin
-    if (!ring_core_rst_n) begin
+  always_ff @(posedge clk or negedge regs_rst_n) begin
+    if (!regs_rst_n) begin
+      core_ready <= 1'b0;
+    end else if (!ring_clear_n) begin
       core_ready <= 1'b0;
     end else if (!request_seen && !ack_toggle) begin
       core_ready <= 1'b1;

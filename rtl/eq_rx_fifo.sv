@@ -12,111 +12,109 @@ module eq_rx_fifo (
   output logic        overflow_event
 );
 
-  logic [7:0][20:0] entries;
-  logic [3:0]       wr_bin;
-  logic [3:0]       wr_gray;
-  logic [3:0]       wr_bin_next;
-  logic [3:0]       rd_gray_wr;
-  logic             rd_alive_wr;
-  logic             full;
-  logic             wr_accept;
-  logic             wr_drop;
-  logic             disc_pending;
-  logic             overflow_toggle;
+  logic [3:0][19:0] ring;
+  logic [2:0]       ring_wr_bin;
+  logic [2:0]       ring_wr_bin_next;
+  logic [2:0]       ring_wr_gray;
+  logic [1:0]       wr_start;
+  logic             ring_write;
 
-  logic [3:0]       rd_bin;
-  logic [3:0]       rd_gray;
-  logic [3:0]       rd_bin_next;
-  logic [3:0]       rd_gray_next;
-  logic [3:0]       wr_gray_rd;
-  logic             rd_alive;
-  logic             overflow_toggle_rd;
-  logic             overflow_seen;
+  logic [2:0]       ring_wr_gray_rd;
+  logic [2:0]       ring_rd_bin;
+  logic [2:0]       ring_rd_bin_next;
+  logic [2:0]       ring_rd_gray;
+  logic             take;
+  logic [7:0][20:0] entries;
+  logic [2:0]       head;
+  logic [2:0]       tail;
+  logic [3:0]       count;
+  logic             room;
+  logic             push;
+  logic             drop;
+  logic             disc_pending;
 
   // write side
+  // RX_CLK stops whenever the demodulator has no symbols, so a value taken
+  // from the read side through a synchronizer on RX_CLK would be stale after
+  // a stop. This side therefore takes nothing from the read side: every sample
+  // goes into a short ring, and the read side decides whether it is kept.
+  assign ring_wr_bin_next = ring_wr_bin + 3'd1;
+  assign ring_write = wr_valid && wr_start[1];
 
-  eq_sync #(.WIDTH(4)) u_rd_gray_sync (
-    .clk(wr_clk),
-    .rst_n(wr_rst_n),
-    .d(rd_gray),
-    .q(rd_gray_wr)
-  );
-
-  eq_sync #(.WIDTH(1)) u_rd_alive_sync (
-    .clk(wr_clk),
-    .rst_n(wr_rst_n),
-    .d(rd_alive),
-    .q(rd_alive_wr)
-  );
-
-  assign full = (wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]});
-  assign wr_accept = wr_valid && rd_alive_wr && !full;
-  assign wr_drop = wr_valid && !wr_accept;
-  assign wr_bin_next = wr_bin + 4'd1;
-
-  // samples that arrive while the read side is still in reset are dropped
-  // without an overflow, and the first one written afterwards is flagged
+  // writes start two RX_CLK edges after the reset release, so that the first
+  // sample kept is the one sent in the fourth period
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      entries <= '0;
-      wr_bin <= 4'd0;
-      wr_gray <= 4'd0;
-      disc_pending <= 1'b1;
-      overflow_toggle <= 1'b0;
+      wr_start <= 2'b00;
     end else begin
-      if (wr_accept) begin
-        entries[wr_bin[2:0]] <= {disc_pending, wr_data};
-        wr_bin <= wr_bin_next;
-        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
-        disc_pending <= 1'b0;
-      end
-      if (wr_drop) begin
-        disc_pending <= 1'b1;
-      end
-      if (wr_drop && rd_alive_wr) begin
-        overflow_toggle <= !overflow_toggle;
-      end
+      wr_start <= {wr_start[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      ring <= '0;
+      ring_wr_bin <= 3'd0;
+      ring_wr_gray <= 3'd0;
+    end else if (ring_write) begin
+      ring[ring_wr_bin[1:0]] <= wr_data;
+      ring_wr_bin <= ring_wr_bin_next;
+      ring_wr_gray <= ring_wr_bin_next ^ (ring_wr_bin_next >> 1);
     end
   end
 
   // read side
-
-  eq_sync #(.WIDTH(4)) u_wr_gray_sync (
+  eq_sync #(.WIDTH(3)) u_wr_gray_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .d(wr_gray),
-    .q(wr_gray_rd)
+    .d(ring_wr_gray),
+    .q(ring_wr_gray_rd)
   );
 
-  eq_sync #(.WIDTH(1)) u_overflow_sync (
-    .clk(rd_clk),
-    .rst_n(rd_rst_n),
-    .d(overflow_toggle),
-    .q(overflow_toggle_rd)
-  );
+  // a ring entry is taken one core cycle after the synchronized pointer shows
+  // it, long before the ring wraps onto it four samples later
+  assign take = (ring_rd_gray != ring_wr_gray_rd);
+  assign ring_rd_bin_next = ring_rd_bin + 3'd1;
 
+  assign empty = (count == 4'd0);
   assign rd_valid = rd_en && !empty;
-  assign rd_data = entries[rd_bin[2:0]];
-  assign rd_bin_next = rd_bin + {3'd0, rd_valid};
-  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+  assign rd_data = entries[head];
+  assign room = (count != 4'd8) || rd_valid;
+  assign push = take && room;
+  assign drop = take && !room;
 
-  // empty is registered against the synchronized write pointer of the
-  // previous cycle, so it can lag a write by one cycle but never a read
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin <= 4'd0;
-      rd_gray <= 4'd0;
-      empty <= 1'b1;
-      rd_alive <= 1'b0;
-      overflow_seen <= 1'b0;
+      ring_rd_bin <= 3'd0;
+      ring_rd_gray <= 3'd0;
+      entries <= '0;
+      head <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
+      disc_pending <= 1'b1;
       overflow_event <= 1'b0;
     end else begin
-      rd_bin <= rd_bin_next;
-      rd_gray <= rd_gray_next;
-      empty <= (rd_gray_next == wr_gray_rd);
-      rd_alive <= 1'b1;
-      overflow_seen <= overflow_toggle_rd;
-      overflow_event <= overflow_toggle_rd ^ overflow_seen;
+      if (take) begin
+        ring_rd_bin <= ring_rd_bin_next;
+        ring_rd_gray <= ring_rd_bin_next ^ (ring_rd_bin_next >> 1);
+      end
+
+      if (push) begin
+        entries[tail] <= {disc_pending, ring[ring_rd_bin[1:0]]};
+        tail <= tail + 3'd1;
+        disc_pending <= 1'b0;
+      end
+
+      if (drop) begin
+        disc_pending <= 1'b1;
+      end
+
+      if (rd_valid) begin
+        head <= head + 3'd1;
+      end
+
+      count <= count + {3'd0, push} - {3'd0, rd_valid};
+      overflow_event <= drop;
     end
   end
 

@@ -46,7 +46,7 @@ module savaii_eq (
   logic        fifo_rst_n;
   logic        rx_rst_n;
   logic        ring_rst_n;
-  logic        ring_core_rst_n;
+  logic        ring_clear_n;
   logic        rx_soft_reset;
   logic        core_soft_reset;
 
@@ -186,7 +186,7 @@ module savaii_eq (
     .fifo_rst_n(fifo_rst_n),
     .rx_rst_n(rx_rst_n),
     .ring_rst_n(ring_rst_n),
-    .ring_core_rst_n(ring_core_rst_n)
+    .ring_clear_n(ring_clear_n)
   );
 
   // symbol frame
@@ -340,7 +340,7 @@ module savaii_eq (
     .ring_do(ring_do),
     .clk(core_clk),
     .regs_rst_n(regs_rst_n),
-    .ring_core_rst_n(ring_core_rst_n),
+    .ring_clear_n(ring_clear_n),
     .core_rst_n(core_rst_n),
     .rx_soft_reset(rx_soft_reset),
     .core_soft_reset(core_soft_reset),

@@ -107,8 +107,8 @@ reason = "sg13g2_dllrq_1 lock-up latches between chain segments of different clo
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx.u_fifo.wr_gray", "u_rx.u_fifo.wr_bin[3]", "u_rx.u_fifo.rd_gray", "u_rx.u_fifo.rd_bin[3]", "u_rx.u_fifo.rd_alive", "u_rx.u_fifo.overflow_toggle"]
-reason = "RX FIFO pointers in Gray code (the binary MSB is the Gray MSB, merged by synthesis), the read side's alive level and the overflow toggle, each through eq_sync"
+from = ["u_rx.u_fifo.ring_wr_gray", "u_rx.u_fifo.ring_wr_bin[2]"]
+reason = "the receive ring's write pointer in Gray code (the binary MSB is the Gray MSB, merged by synthesis), through eq_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,9 +117,9 @@ reason = "ring access handshake: request and acknowledge toggles and the core si
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx.u_fifo.entries"]
-to = ["u_rx.held_disc", "u_rx.held_i", "u_rx.held_q"]
-reason = "FIFO words are read only behind the synchronized write pointer, so they are stable when taken"
+from = ["u_rx.u_fifo.ring"]
+to = ["u_rx.u_fifo.entries"]
+reason = "receive ring words are taken only behind the synchronized write pointer, one core cycle after it shows them, and are rewritten four samples later, so they are stable when taken"
 
 [[crossing]]
 scheme = "qualified"
@@ -138,7 +138,7 @@ scheme = "reset"
 from = ["RING_RST_N"]
 to = ["u_clkrst.u_ring_core_reset.stage1", "u_clkrst.u_ring_core_reset.stage2", "u_clkrst.u_ring_reset.stage1", "u_clkrst.u_ring_reset.stage2"]
 modes = ["func"]
-reason = "ring reset, asserted asynchronously and released through eq_reset_sync in the ring and core domains"
+reason = "ring reset, asserted asynchronously and released through eq_reset_sync in the ring and core domains; the core side's access logic takes it only as a synchronous clear through eq_sync after that"
 
 [[crossing]]
 scheme = "reset"
