@@ -96,27 +96,29 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/savaii_eq/cts.tcl
 # gates whose registers are clocked this much ahead of the median take a later
-# tree node (cts.tcl); 0.25 until run 57, 0.1 with the padded tree
-export GATE_EARLY_LIMIT = 0.1
+# tree node (cts.tcl)
+export GATE_EARLY_LIMIT = 0.25
 # a tree net whose loads lie this far from its driver, in um, gets a repeater
 export CLOCK_LONG_NET = 600
-# regional trunks (cts.tcl), first tried in trial run 44, in the flow since
-# run 59 with the padded tree, and with them the slew pass's clock buffer at
-# the driver (eco_design.tcl)
-export CLOCK_TRUNKS = 1
-export ECO_CLOCK_BUFFER = sg13g2_buf_8
-export ECO_SLEW_AT_DRIVER = 1
+# regional trunks (cts.tcl), off in the default flow: trial run 44 set
+# CLOCK_TRUNKS=1 GATE_EARLY_LIMIT=0.1 on the make command line, with the slew
+# pass's ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SLEW_AT_DRIVER=1 (eco_design.tcl)
+export CLOCK_TRUNKS = 0
 # a repeater whose registers trail the median by more than this, in ns, is fed
 # through a trunk from an earlier tree node, and late repeaters within
 # CLOCK_TRUNK_RADIUS um of one another share a trunk
 export CLOCK_LATE_LIMIT = 0.15
 export CLOCK_TRUNK_RADIUS = 400
-# clock latency padding (flow/clock_balance.tcl) at the tree stage and, with
-# CLOCK_BALANCE_ROUTED, twice on the routed database
+# clock latency padding (flow/clock_balance.tcl), off in the default flow, at
+# the tree stage and, with CLOCK_BALANCE_ROUTED, twice on the routed database
 # (flow/savaii_eq/clock_routed.tcl), up to the latest register of either
-# level, with the shift-mode test clock stage (flow/savaii_eq/clock_test.tcl).
-# Off until run 57; trial runs 58 to 58c met the spread limit with it
-export CLOCK_BALANCE = 1
+# level. Trial run 58 set CLOCK_BALANCE=1 CLOCK_BALANCE_ROUTED=1
+# CLOCK_BALANCE_MACROS=1 CLOCK_PARTITION_INSERTION=2.620 CLOCK_TRUNKS=1
+# GATE_EARLY_LIMIT=0.1 USEFUL_CLOCK_WINDOW=0.38 ECO_CLOCK_BUFFER=sg13g2_buf_8
+# ECO_SLEW_AT_DRIVER=1: the registers met the spread limit and setup did not.
+# Run 60 had these switches on and did not converge in the routed setup
+# repair (a routed padding buffer's nets detoured by 2 mm), so they are off
+export CLOCK_BALANCE = 0
 export CLOCK_BALANCE_QUANTILE = 1.0
 export CLOCK_BALANCE_STEP = 0.07
 export CLOCK_BALANCE_DELAY = 0.155
@@ -124,13 +126,12 @@ export CLOCK_BALANCE_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_PASSES = 3
 # with CLOCK_BALANCE_MACROS the SRAMs' clock pins are padded with the
 # registers, at the lead that they have before the pass
-export CLOCK_BALANCE_MACROS = 1
+export CLOCK_BALANCE_MACROS = 0
 # the partition's latest register behind its clock pin at slow, where its
 # view's maximum clock tree path reads less (flow/savaii_eq/balance_sinks.tcl);
-# empty takes the view's figure. 2.620 ns is check-targets' figure on the
-# partition's final database of run 57, whose view read 2.189 ns
-export CLOCK_PARTITION_INSERTION = 2.620
-export CLOCK_BALANCE_ROUTED = 1
+# empty takes the view's figure
+export CLOCK_PARTITION_INSERTION =
+export CLOCK_BALANCE_ROUTED = 0
 export CLOCK_BALANCE_FENCE_REACH = 0
 
 # routing
@@ -159,9 +160,8 @@ export USEFUL_CELL = sg13g2_buf_2
 export USEFUL_MAX_STAGES = 8
 # with a window, in ns, no clock goes beyond the earliest register's insertion
 # plus the window, and a failing path's launch register may take its clock
-# earlier instead (useful_skew.tcl); empty for none. 0.38 keeps the spread
-# inside the specification's 0.4 ns with the padded tree (trial run 58)
-export USEFUL_CLOCK_WINDOW = 0.38
+# earlier instead (useful_skew.tcl); empty for none
+export USEFUL_CLOCK_WINDOW =
 # shift-mode hold by delay cells at the failing pins only
 export HOLD_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_DELAY_MAX_CELLS = 4
