@@ -422,13 +422,22 @@ The combined response of the channel and its matched filter is the channel's
 autocorrelation, which is symmetric about the cursor. Every echo at a distance
 of D symbols inside the filter's span (up to 80 symbols early and 29 late),
 early or late, therefore appears at the matched filter's output both D symbols
-after and D symbols before the cursor. The feedback taps cancel
-the first, but only three feedforward taps lie ahead of the cursor, so the
-precursor part is cancelled only for D of 3 or less. Far echoes are reduced by
-the factor 1 + a^2 of the main path's energy (a their amplitude) and otherwise
-pass to the slicer. The design therefore serves far echoes of small amplitude
-(about 0.1 and below) and near echoes of any amplitude, and the test channels
-are chosen within these limits.
+after and D symbols before the cursor. The feedback taps cancel the first. Only
+three feedforward taps lie ahead of the cursor, so they reach the precursor
+only for D of 3 or less, and even then cancel it only to first order. An echo
+of amplitude a gives a precursor of about a at -D, and the feedforward tap that
+cancels it leaves about a^2 at -2D, which no feedforward tap reaches for D of 2
+or more. Far echoes are reduced by the factor 1 + a^2 of the main path's energy
+and otherwise pass to the slicer. The design therefore serves far echoes of
+small amplitude (about 0.1 and below) and near echoes up to about 0.2 of the
+main path.
+
+The test channels serve the bit-exact comparison of the RTL with the model,
+not a measure of the error rate. The preecho case keeps within the limits
+above. The workload and sync cases carry a near echo of 0.25 one symbol late,
+and the bubbles case one of 0.3, so decision errors are expected in them. The
+testbench compares every soft symbol with the model, so a wrong decision and
+the tap updates that follow from it are checked like any other symbol.
 
 At a bank swap the feedback taps keep the values adapted to the old matched
 filter, and one feedback row is updated every 11 symbols, so the feedback taps
