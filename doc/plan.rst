@@ -215,7 +215,8 @@ the new bank exactly for n > n_fs. A ready mark counts for that swap if
 write that sets it is acknowledged by chip slot 0 of F(n_fs) + 1. A later mark
 waits for the next field sync. ``ctl_live_valid`` rises at the first swap
 after reset. Until then the live bank is bank 0 and the filter uses zero taps,
-though register reads of bank 0 return what was written.
+though register reads of bank 0 return what was written for taps inside the
+tap window (ECO).
 
 Row valid flags
 ~~~~~~~~~~~~~~~
@@ -531,15 +532,14 @@ Test
 
 Every register is scanned. Eight chains run through both levels, each passing
 one partition segment, and are stitched by placement after global placement.
-The design holds 6,265 registers, so a chain holds 783 or 784 (275 or 276 in
-the partition). Chains enter on RX_D[7:0] and leave on EQ_SOFT[7:0] through
+The design holds about 6,600 registers, so a chain holds about 825 (317 or 318
+in the partition). Chains enter on RX_D[7:0] and leave on EQ_SOFT[7:0] through
 eight muxes in front of those pads, selected by TEST_MODE. Within a chain the
 registers are grouped by clock root and edge, a lock-up latch (sg13g2_dllrq_1)
 sits at every change from one rising-edge group to another, and the
-falling-edge registers of the RX capture come last in their part. No chain
-ends on the first stage of a synchronizer. The partition declares
-``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL, tied off until
-stitching.
+falling-edge registers of the RX capture come last in their part. No chain ends
+on the first stage of a synchronizer. The partition declares ``scan_in[7:0]``
+and ``scan_out[7:0]`` in its RTL, tied off until stitching.
 
 In functional mode SCAN_EN is held low, so the scan data pins of the scan flops
 are never selected, and their timing checks are cut in the functional
@@ -772,7 +772,9 @@ symbols and flags. The self-checking testbench compares every soft symbol and
 flag with the model and checks every port protocol.
 
 Two figures are printed. ``msym_per_s`` is the number of soft symbols delivered
-per microsecond over whole RX_CLK periods of the workload run.
+per microsecond over whole RX_CLK periods of the workload run. The close of a
+symbol waits for the next sample, so N whole RX_CLK periods deliver N - 1 soft
+symbols.
 ``mse_step_db`` is the largest, over every tap swap after the first, of
 10 log10(P_after / P_before), where P is the mean over an output segment of
 (y - 32 d)^2 with d the eight-level decision of y, "after" is the output
