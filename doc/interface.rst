@@ -310,7 +310,9 @@ Addresses are 13 bits. Unused addresses read as zero and ignore writes.
    0x0001                 CTRL               4     RW     0x000C                  0 RX_SOFT_RESET, 1 CORE_SOFT_RESET, 2 DD_ENABLE, 3 EST_ENABLE
    0x0002                 STATUS             10    R/W1C  0x0000                  0 SEG_LOCK, 1 LIVE_VALID, 2 LIVE_BANK, 3 SHADOW_PENDING,
                                                                                   4 TRAINED, 5 EST_BUSY, 8 RX_OVERFLOW (sticky),
-                                                                                  9 RX_DISCONTINUITY (sticky)
+                                                                                  9 RX_DISCONTINUITY (sticky, set by every sample that carries
+                                                                                  the discontinuity flag, the first after a reset of the RX
+                                                                                  side included)
    0x0003                 MU                 16    RW     0xDCDB                  3:0 SF acquisition, 7:4 SF tracking, 11:8 SB acquisition,
                                                                                   15:12 SB tracking
    0x0004-0x01FF          reserved                 R      0                       reads zero, writes ignored
@@ -330,14 +332,22 @@ Addresses are 13 bits. Unused addresses read as zero and ignore writes.
    0x1F03-0x1FFF          reserved                 R      0                       reads zero, writes ignored
    ============= ======== ================== ===== ====== ======================= =============================================================
 
-In MF0 and MF1, bits 15:12 read zero and ignore writes. MF_STATUS bits 0 and
-1 ignore writes, and writing 0 to bit 2 does nothing, so only a swap clears
-SHADOW_PENDING. STATUS bits 0 to 5 show live state. Bits 8 and 9 are sticky and are cleared by
-writing 1. An event in the same cycle as the clearing write leaves the bit set.
-CTRL bits 15:4 read zero and ignore writes. ALARM is high while RX_OVERFLOW is set. LOCK is SEG_LOCK and
-LIVE_VALID together. Writing 1 to MF_STATUS bit 2 marks the shadow bank ready,
-as the estimator does, so a controller can load its own taps with EST_ENABLE
-clear. The CTRL reset value sets DD_ENABLE and EST_ENABLE.
+In MF0 and MF1, bits 15:12 read zero and ignore writes. With LANES below 10,
+MF0[k] and MF1[k] for k from 11 LANES to 109 are reserved, so they read zero
+and ignore writes. MF_STATUS bits 0 and 1 ignore writes, and writing 0 to bit 2
+does nothing, so only a swap clears SHADOW_PENDING. STATUS bits 0 to 5 show
+live state. Bits 8 and 9 are sticky and are cleared by writing 1. An event in
+the same cycle as the clearing write leaves the bit set. CTRL bits 15:4 read
+zero and ignore writes. ALARM is high while RX_OVERFLOW is set. LOCK is
+SEG_LOCK and LIVE_VALID together. Writing 1 to MF_STATUS bit 2 marks the shadow
+bank ready, as the estimator does, so a controller can load its own taps with
+EST_ENABLE clear. The CTRL reset value sets DD_ENABLE and EST_ENABLE.
+
+A write of CTRL, STATUS or MU takes effect in the core cycle in which its
+access completes, in any slot. The specification gives the cycles in which the
+DFE samples MU and DD_ENABLE (DFE frames). At the end of an estimator load
+EST_BUSY falls two core cycles before SHADOW_PENDING rises, so a STATUS read in
+between sees both clear.
 
 A feedback tap has 19 bits and is accessed atomically. Reading FB_LO returns
 bits 15:0 and latches bits 18:16, which the next read of FB_HI of the same tap
@@ -351,8 +361,10 @@ Access outcomes
 
 Register accesses are served one at a time in the order the ring delivers
 them. An access to eq_mf is acknowledged within 16 core cycles of its request
-(14 for a write). The cases where an access meets other traffic on one address or resource
-are these.
+(14 for a write). A request made before cycle 3 after the release of rst_n
+(Window write after a reset) counts from cycle 3, and a tap read that waits
+across a bank swap is acknowledged within 27 cycles. The cases where an access
+meets other traffic on one address or resource are these.
 
 .. table:: Outcomes
 
@@ -361,6 +373,9 @@ are these.
    ================================================ ========================================================================
    read of a live-bank tap                          served from the row's own read in slots 1 to 11, within one frame
    read of a shadow-bank tap                        served in slot 0 of a frame without a tap write
+   tap read and bank swap                           live and shadow are judged in the cycle that addresses the macros, so a
+                                                    read accepted before a swap and served after it is served as a read of
+                                                    the bank in its new role (Ring reads of the taps)
    write of any tap bank                            slot 0 of the next frame, by bit mask, taking effect from the next read
    ring write and estimator load, same bank         both masters share the partition port in turn; each write is whole,
                                                     and the later write of a tap wins, so the order between them is free
@@ -371,8 +386,8 @@ are these.
                                                     clears EST_ENABLE and waits for EST_BUSY to fall first
    read of a feedforward tap                        the current value, at once
    write of a feedforward tap                       written in slot 0 of the next frame and seen by reads and sums from then
-                                                    on; the tap's update in the next DFE frame is dropped, so adaptation
-                                                    continues from the written value
+                                                    on. The update of the written half (FF_I[k] or FF_Q[k]) in the next DFE
+                                                    frame is dropped, and the other half adapts.
    read of a feedback tap (FB_LO)                   served from the row's read in the next frame, bubble or not
    write of a feedback tap (FB_HI)                  joins the LMS write of its row and replaces that tap's updated value
                                                     (the ring wins); in a frame with no LMS write it is written alone by bit
