@@ -68,6 +68,11 @@ OUT_CLK period for each soft symbol, and the flags are only meaningful while
 OUT_VALID is high. At an input rate R the output delivers R symbols a second on
 average, with OUT_VALID low in the periods that follow bubbles.
 
+RST_N or a core soft reset clears EQ_SOFT, OUT_VALID, SEG_SYNC and FIELD_SYNC
+and drives OUT_CLK low at once, in whichever slot it starts, so the OUT_CLK
+high phase in progress can end early. After the release OUT_CLK rises again at
+the start of slot 3 with a whole high phase.
+
 Partition ports (eq_mf)
 -----------------------
 
