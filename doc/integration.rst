@@ -165,9 +165,9 @@ Reset pins
 The soft resets are CTRL bits, not pins. The constraints bound the path from
 each reset pad to the first synchronizer stage by one core period, and do not
 check removal there. In TEST_MODE RING_RST_N and the soft resets are masked,
-and RST_N resets every register directly. Recovery from the core reset
-synchronizer into the equalizer's registers misses by 0.106 ns at slow
-(8 endpoints, sign-off of chip run 23).
+and RST_N resets every register directly. Recovery from the reset
+synchronizers into the registers is timed at both levels, and sign-off met it
+in run 57.
 
 Timing budgets
 --------------
@@ -197,29 +197,16 @@ shift mode as follows.
    shift  TEST_MODE                                               held high
    ====== ======================================================= =============================================================
 
-.. table:: Chip port results (sign-off of chip run 23)
+Sign-off of run 57 met setup and hold under these budgets in both modes, and
+its bar of 1.5 ns on the shift-mode skew at the port registers (1.394 ns).
 
-   ================ ====== ====== ============ ===========================================================
-   check            mode   corner slack        worst path
-   ================ ====== ====== ============ ===========================================================
-   output setup     func   slow   +1.321 ns    u_out.eq_soft[1] to EQ_SOFT[1]
-   output hold      func   fast   +2.163 ns    u_ring.u_frame.shift_word[31] to RING_DO
-   hold from RX_D   func   slow   +0.068 ns    RX_D[2] to u_rx.fall_q[2]
-   output setup     shift  slow   +29.09 ns    u_chest.u_correlate.combo_i[25] to EQ_SOFT[0]
-   hold from RX_D   shift  slow   -2.948 ns    RX_D[4] to u_rx.u_fifo.entries[50] (SCD), 83 endpoints miss
-   hold from RX_D   shift  fast   -1.211 ns    the same path, 89 endpoints miss
-   ================ ====== ====== ============ ===========================================================
-
-Functional hold is met at every corner (worst +0.047 ns at fast, an internal
-path). The shift-mode hold from RX_D into the receive registers' scan inputs
-was open in run 23; the delay cells behind the RX_D pads closed it (chip runs
-29 and 35), and those behind RING_FS and RING_DI closed the ring inputs' miss
-of run 29. In chip run 35 the one shift-mode hold miss left is internal: the
-receive FIFO's write pointer into its synchronizer, -0.404 ns at slow. The
-chip's flow now repairs shift-mode hold with the shift constraints by delay
-cells at the failing data pins; on run 35's database (trial run 40) that met
-shift-mode hold at every corner with 28 delay cells, at the receive FIFO's
-synchronizers and at ring-frame and receive registers.
+In shift mode the receive and ring registers take CORE_CLK through their test
+clock muxes, while the functional constraints time RX_D, RING_FS and RING_DI
+by their own clocks, so the flow's functional hold repair never sees those
+inputs. Five delay cells (sg13g2_dlygate4sd3_1) stand behind each RX_D,
+RING_FS and RING_DI pad for that reason. The chip's flow then repairs
+shift-mode hold on the routed database, with the shift constraints at the slow
+and fast corners, by delay cells in front of the failing data pins.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -232,22 +219,9 @@ registers, in both modes. Inputs are driven by sg13g2_buf_4 and outputs loaded
 with 10 fF. At 7.2727 ns this leaves 2.91 ns inside the partition for each
 port path and 4.36 ns to the chip's register and wire.
 
-.. table:: Partition port results
-
-   ============================= ============ =========================================================== ==========================
-   check                         slack        worst path                                                  run
-   ============================= ============ =========================================================== ==========================
-   output setup, func, slow      +0.428 ns    mf_i[5] register to mf_i[5]                                 partition run 20 sign-off
-   output hold, func, fast       +0.211 ns    lane product register to scan_out[2]                        partition run 20 sign-off
-   setup across the levels, slow -0.659 ns    u_dfe.z[5] to u_dfe.error[0], inside the chip (17 miss)     make flat-timing, 20 and 23
-   hold across the levels, fast  -0.264 ns    u_chest.shadow_ready to u_mf/shadow_ready (49 miss)         make flat-timing, 20 and 23
-   ============================= ============ =========================================================== ==========================
-
-The partition meets its own port budgets, but in the flat timing the chip's
-registers miss hold into the partition's input registers, because the
-partition's registers are clocked later than the chip's (Clocks). The flat
-timing also failed its annotation check, since the flow's SPEF leaves out the
-loads of 34 drivers.
+The flat timing of both levels together (``make flat-timing``) met setup by
+0.096 ns at slow in the functional mode and hold by 0.018 ns at fast in the
+shift mode in run 57.
 
 Scan chains
 -----------
@@ -260,25 +234,11 @@ scan enable, and CORE_CLK shifts at 20 MHz. A lock-up latch (sg13g2_dllrq_1)
 sits at every change from one rising-edge clock group to another, and the
 falling-edge registers of the RX capture come last in their part of a chain.
 
-.. table:: Chains (scan_chains.tsv of chip run 23 and partition run 20)
-
-   ===== ======= ========== ============= ============ ============ ======= ============ =========
-   chain scan in scan out   chip, before  eq_mf        chip, after  latches falling edge registers
-   ===== ======= ========== ============= ============ ============ ======= ============ =========
-   0     RX_D[0] EQ_SOFT[0] 47            317          461          0       0            825
-   1     RX_D[1] EQ_SOFT[1] 47            318          461          0       0            826
-   2     RX_D[2] EQ_SOFT[2] 47            318          461          1       3            826
-   3     RX_D[3] EQ_SOFT[3] 46            318          462          1       2            826
-   4     RX_D[4] EQ_SOFT[4] 46            318          462          2       3            826
-   5     RX_D[5] EQ_SOFT[5] 46            318          461          2       3            825
-   6     RX_D[6] EQ_SOFT[6] 46            318          461          1       0            825
-   7     RX_D[7] EQ_SOFT[7] 46            318          461          2       0            825
-   ===== ======= ========== ============= ============ ============ ======= ============ =========
-
-The chains hold 6,604 scan registers, 4,061 at the chip level and 2,543 in
-the partition. The register counts include the falling-edge registers and
-exclude the latches. The partition's scan_in and scan_out pins are on its west
-and east edges.
+The chain lengths follow from the register counts in the specification (Test).
+Each level's chain list (scan_chains.tsv in its results folder) gives every
+chain's registers in order, and ``make scan-shift-routed`` shifts through the
+chains that it lists. The partition's scan_in and scan_out pins are on its
+west and east edges.
 
 Power pins and IR drop
 ----------------------
@@ -293,22 +253,19 @@ and the chip's TopMetal2 straps join them.
 The specification's static IR-drop limit of 3% a rail is shared as 2% for the
 chip level and 1% for the partition, because their drops add.
 
-.. table:: Static IR drop (sign-off, chip run 23 and partition run 20)
+.. table:: Static IR drop (sign-off of run 57, worst rail)
 
-   ========= ==== ====== ========================================== ===================
-   level     rail limit  measured                                   run
-   ========= ==== ====== ========================================== ===================
-   savaii_eq VDD  2%     1.896% (22.7 mV), worst at u_mf            chip run 23
-   savaii_eq VSS  2%     1.176% (14.1 mV), worst at u_mf            chip run 23
-   eq_mf     VDD  1%     0.421% (5.05 mV)                           partition run 20
-   eq_mf     VSS  1%     0.209% (2.51 mV)                           partition run 20
-   ========= ==== ====== ========================================== ===================
+   ========= ====== ========
+   level     limit  measured
+   ========= ====== ========
+   savaii_eq 2%     1.95%
+   eq_mf     1%     0.25%
+   ========= ====== ========
 
-Added at their worst points, the drops are 2.32% on VDD and 1.39% on VSS,
-within 3%. Both analyses are static, on the typical-corner power of the
-workload run (134.5 mW for the chip, 70.83 mW of it in the partition). The
-chip's analysis leaves out the pads' own current and does not analyse IOVDD
-and IOVSS. The partition's takes ideal supplies at its TopMetal1 pins.
+Added at their worst points, the drops come to 2.20%, within 3%. Both analyses
+are static, on the typical-corner power of the workload run. The chip's
+analysis leaves out the pads' own current and does not analyse IOVDD and
+IOVSS. The partition's takes ideal supplies at its TopMetal1 pins.
 
 Resets and start-up
 -------------------
