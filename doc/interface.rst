@@ -338,8 +338,8 @@ Addresses are 13 bits. Unused addresses read as zero and ignore writes.
    ============= ======== ================== ===== ====== ======================= =============================================================
 
 In MF0 and MF1, bits 15:12 read zero and ignore writes. With LANES below 10,
-MF0[k] and MF1[k] for k from 11 LANES to 109 are reserved, so they read zero
-and ignore writes. MF_STATUS bits 0 and 1 ignore writes, and writing 0 to bit 2
+MF0[k] and MF1[k] for k from 11 LANES to 109 are reserved. They read zero and
+ignore writes. MF_STATUS bits 0 and 1 ignore writes, and writing 0 to bit 2
 does nothing, so only a swap clears SHADOW_PENDING. STATUS bits 0 to 5 show
 live state. Bits 8 and 9 are sticky and are cleared by writing 1. An event in
 the same cycle as the clearing write leaves the bit set. CTRL bits 15:4 read
@@ -351,8 +351,8 @@ EST_ENABLE clear. The CTRL reset value sets DD_ENABLE and EST_ENABLE.
 A write of CTRL, STATUS or MU takes effect in the core cycle in which its
 access completes, in any slot. The specification gives the cycles in which the
 DFE samples MU and DD_ENABLE (DFE frames). At the end of an estimator load
-EST_BUSY falls two core cycles before SHADOW_PENDING rises, so a STATUS read in
-between sees both clear.
+EST_BUSY falls two core cycles before SHADOW_PENDING rises, and a STATUS read
+in between sees both clear.
 
 A feedback tap has 19 bits and is accessed atomically. Reading FB_LO returns
 bits 15:0 and latches bits 18:16, which the next read of FB_HI of the same tap
@@ -378,9 +378,9 @@ meets other traffic on one address or resource are these.
    ================================================ ========================================================================
    read of a live-bank tap                          served from the row's own read in slots 1 to 11, within one frame
    read of a shadow-bank tap                        served in slot 0 of a frame without a tap write
-   tap read and bank swap                           live and shadow are judged in the cycle that addresses the macros, so a
-                                                    read accepted before a swap and served after it is served as a read of
-                                                    the bank in its new role (Ring reads of the taps)
+   tap read and bank swap                           a read accepted before a swap and served after it is served as a read
+                                                    of the bank in its new role, because live and shadow are judged in the
+                                                    cycle that addresses the macros (Ring reads of the taps)
    write of any tap bank                            slot 0 of the next frame, by bit mask, taking effect from the next read
    ring write and estimator load, same bank         both masters share the partition port in turn; each write is whole,
                                                     and the later write of a tap wins, so the order between them is free

@@ -424,8 +424,8 @@ autocorrelation, which is symmetric about the cursor. Every echo at a distance
 of D symbols inside the filter's span (up to 80 symbols early and 29 late),
 early or late, therefore appears at the matched filter's output both D symbols
 after and D symbols before the cursor. The feedback taps cancel the first. Only
-three feedforward taps lie ahead of the cursor, so they reach the precursor
-only for D of 3 or less, and even then cancel it only to first order. An echo
+three feedforward taps lie ahead of the cursor. They reach the precursor only
+for D of 3 or less, and even then cancel it only to first order. An echo
 of amplitude a gives a precursor of about a at -D, and the feedforward tap that
 cancels it leaves about a^2 at -2D, which no feedforward tap reaches for D of 2
 or more. Far echoes are reduced by the factor 1 + a^2 of the main path's energy
@@ -436,9 +436,10 @@ main path.
 The test channels serve the bit-exact comparison of the RTL with the model,
 not a measure of the error rate. The preecho case keeps within the limits
 above. The workload and sync cases carry a near echo of 0.25 one symbol late,
-and the bubbles case one of 0.3, so decision errors are expected in them. The
-testbench compares every soft symbol with the model, so a wrong decision and
-the tap updates that follow from it are checked like any other symbol.
+and the bubbles case one of 0.3, and decision errors are expected in these
+three cases. Because the testbench compares every soft symbol with the model,
+a wrong decision and the tap updates that follow from it are checked like any
+other symbol.
 
 At a bank swap the feedback taps keep the values adapted to the old matched
 filter, and one feedback row is updated every 11 symbols, so the feedback taps
