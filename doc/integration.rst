@@ -204,9 +204,9 @@ In shift mode the receive and ring registers take CORE_CLK through their test
 clock muxes, while the functional constraints time RX_D, RING_FS and RING_DI by
 their own clocks, and the flow's functional hold repair therefore never sees
 those inputs. Five delay cells (sg13g2_dlygate4sd3_1) stand behind each RX_D,
-RING_FS and RING_DI pad for that reason. The chip's flow then repairs shift-
-mode hold on the routed database, with the shift constraints at the slow and
-fast corners, by delay cells in front of the failing data pins.
+RING_FS and RING_DI pad for that reason. The chip's flow then repairs
+shift-mode hold on the routed database, with the shift constraints at the slow
+and fast corners, by delay cells in front of the failing data pins.
 
 Partition ports
 ~~~~~~~~~~~~~~~
