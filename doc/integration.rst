@@ -253,7 +253,7 @@ and the chip's TopMetal2 straps join them.
 The specification's static IR-drop limit of 3% a rail is shared as 2% for the
 chip level and 1% for the partition, because their drops add.
 
-.. table:: Static IR drop (sign-off of run 57, worst rail)
+.. table:: Static IR drop (sign-off of run 57)
 
    ========= ====== ========
    level     limit  measured
