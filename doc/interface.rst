@@ -299,7 +299,9 @@ command, with DONE clear. A command that arrives while an access is in flight,
 including one in the ring cycle in which the completion arrives, is dropped
 and REJECTED is set in the next response, and that completion shows in the
 next response too. Command bit 29 is ignored. After RING_RST_N or RST_N the
-response is all zero.
+response is all zero. A command is accepted only if its first bit is shifted
+on the fifth RING_CLK rising edge after RING_RST_N or RST_N rises, or later,
+and only once an access in flight at RING_RST_N has completed.
 
 Register map
 ------------
