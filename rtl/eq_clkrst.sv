@@ -14,6 +14,7 @@ module eq_clkrst (
   output logic fifo_rst_n,
   output logic rx_rst_n,
   output logic ring_rst_n,
+  output logic ring_regs_rst_n,
   output logic ring_clear_n
 );
 
@@ -106,6 +107,16 @@ module eq_clkrst (
     .test_mode(test_mode),
     .test_rst_n(rst_n_in),
     .rst_n(ring_rst_n)
+  );
+
+  // the command registers, which the core side may be taking when RING_RST_N
+  // falls, are reset by RST_N alone
+  eq_reset_sync u_ring_regs_reset (
+    .clk(ring_clk),
+    .arst_n(rst_n_in),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_in),
+    .rst_n(ring_regs_rst_n)
   );
 
 endmodule

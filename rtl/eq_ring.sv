@@ -1,6 +1,7 @@
 module eq_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_regs_rst_n,
   input  logic        ring_fs,
   input  logic        ring_di,
   output logic        ring_do,
@@ -64,6 +65,7 @@ module eq_ring (
   eq_ring_frame u_frame (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .ring_regs_rst_n(ring_regs_rst_n),
     .ring_fs(ring_fs),
     .ring_di(ring_di),
     .ring_do(ring_do),

@@ -1,6 +1,7 @@
 module eq_ring_frame (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_regs_rst_n,
   input  logic        ring_fs,
   input  logic        ring_di,
   output logic        ring_do,
@@ -23,6 +24,7 @@ module eq_ring_frame (
   logic        accept;
   logic        reject;
   logic        complete;
+  logic        command_valid;
   logic [31:0] response;
 
   // core side handshake
@@ -50,7 +52,8 @@ module eq_ring_frame (
     if (accept) begin
       response = {2'b00, received[30], received[28:16], 16'h0000};
     end else begin
-      response = {done, reject, command_write, command_addr, done ? command_data : 16'h0000};
+      response = {done, reject, command_valid & command_write,
+                  command_valid ? command_addr : 13'd0, done ? command_data : 16'h0000};
     end
   end
 
@@ -63,18 +66,14 @@ module eq_ring_frame (
       ack_seen <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      command_write <= 1'b0;
-      command_addr <= '0;
-      command_data <= '0;
+      command_valid <= 1'b0;
     end else if (!ready_level) begin
       shift_word <= '0;
       request_toggle <= 1'b0;
       ack_seen <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      command_write <= 1'b0;
-      command_addr <= '0;
-      command_data <= '0;
+      command_valid <= 1'b0;
     end else begin
       if (ring_fs) begin
         shift_word <= response;
@@ -86,18 +85,35 @@ module eq_ring_frame (
         request_toggle <= ~request_toggle;
         busy <= 1'b1;
         done <= 1'b0;
-        command_write <= received[30];
-        command_addr <= received[28:16];
-        command_data <= received[15:0];
+        command_valid <= 1'b1;
       end
 
       if (complete) begin
         ack_seen <= ~ack_seen;
         busy <= 1'b0;
         done <= 1'b1;
-        if (!command_write) begin
-          command_data <= response_data;
-        end
+      end
+    end
+  end
+
+  // The core side may be taking the command in the cycle in which RING_RST_N
+  // falls, so the command is not cleared by it. It changes only at an accept,
+  // which needs the core side's report after a ring reset, and command_valid
+  // keeps it out of the response until then.
+  always_ff @(posedge ring_clk or negedge ring_regs_rst_n) begin
+    if (!ring_regs_rst_n) begin
+      command_write <= 1'b0;
+      command_addr <= '0;
+      command_data <= '0;
+    end else begin
+      if (accept && ready_level) begin
+        command_write <= received[30];
+        command_addr <= received[28:16];
+        command_data <= received[15:0];
+      end
+
+      if (complete && ready_level && !command_write) begin
+        command_data <= response_data;
       end
     end
   end

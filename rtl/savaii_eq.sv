@@ -46,6 +46,7 @@ module savaii_eq (
   logic        fifo_rst_n;
   logic        rx_rst_n;
   logic        ring_rst_n;
+  logic        ring_regs_rst_n;
   logic        ring_clear_n;
   logic        rx_soft_reset;
   logic        core_soft_reset;
@@ -186,6 +187,7 @@ module savaii_eq (
     .fifo_rst_n(fifo_rst_n),
     .rx_rst_n(rx_rst_n),
     .ring_rst_n(ring_rst_n),
+    .ring_regs_rst_n(ring_regs_rst_n),
     .ring_clear_n(ring_clear_n)
   );
 
@@ -335,6 +337,7 @@ module savaii_eq (
   eq_ring u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .ring_regs_rst_n(ring_regs_rst_n),
     .ring_fs(ring_fs),
     .ring_di(ring_di),
     .ring_do(ring_do),
