@@ -6,6 +6,14 @@ RESET_SIM_WORK ?= build/sims/reset
 reset-sim:
 	scripts/reset_sim.sh $(RESET_SIM_WORK) $(RESET_SIM_SOURCES)
 
+# unit simulation of the partition's bank swap at its ports
+UNIT_MF_SOURCES ?= $(EQ_MF_SOURCES)
+UNIT_MF_WORK ?= build/sims/unit_mf
+
+.PHONY: unit-sim-mf
+unit-sim-mf:
+	scripts/unit_sim.sh mf $(UNIT_MF_WORK) $(UNIT_MF_SOURCES)
+
 # shift simulation of the routed netlists
 # the flow builds the routed databases first unless their results are taken
 # from elsewhere, and the chip's stage can be set apart while it is not routed
