@@ -151,7 +151,7 @@ check-floorplan: check-eq_mf check-savaii_eq
 # the partition is held to its constraints, macros, supplies and floorplan at
 # global placement, and the chip's early checks read the partition's views
 .PHONY: ci ci-model ci-bench ci-flow
-ci: ci-model ci-bench ci-flow reset-sim
+ci: ci-model ci-bench ci-flow reset-sim unit-sim
 
 ci-model:
 	$(PYTHON_EXE) model/check.py

@@ -6,13 +6,23 @@ RESET_SIM_WORK ?= build/sims/reset
 reset-sim:
 	scripts/reset_sim.sh $(RESET_SIM_WORK) $(RESET_SIM_SOURCES)
 
-# unit simulation of the partition's bank swap at its ports
+# unit simulations: the partition's bank swap at its ports, and the register
+# ring's core side split by RING_RST_N at a core edge
 UNIT_MF_SOURCES ?= $(EQ_MF_SOURCES)
+UNIT_RING_SOURCES ?= $(SAVAII_EQ_SOURCES)
 UNIT_MF_WORK ?= build/sims/unit_mf
+UNIT_RING_WORK ?= build/sims/unit_ring
 
-.PHONY: unit-sim-mf
+.PHONY: unit-sim unit-sim-mf unit-sim-ring
 unit-sim-mf:
 	scripts/unit_sim.sh mf $(UNIT_MF_WORK) $(UNIT_MF_SOURCES)
+unit-sim-ring:
+	scripts/unit_sim.sh ring $(UNIT_RING_WORK) $(UNIT_RING_SOURCES)
+unit-sim:
+	@status=0; \
+	$(MAKE) --no-print-directory unit-sim-mf || status=1; \
+	$(MAKE) --no-print-directory unit-sim-ring || status=1; \
+	exit $$status
 
 # shift simulation of the routed netlists
 # the flow builds the routed databases first unless their results are taken

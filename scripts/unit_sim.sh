@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# usage: unit_sim.sh mf WORK SOURCE...
+# usage: unit_sim.sh mf|ring WORK SOURCE...
 set -euo pipefail
 unit=$1
 work=$2
 shift 2
 test $# -gt 0 || { echo "unit_sim: no RTL sources given"; exit 1; }
-for tool in yosys iverilog vvp; do
+for tool in yosys iverilog vvp python3; do
   command -v $tool > /dev/null || { echo "unit_sim: $tool not found"; exit 1; }
 done
 test -n "${PDK_ROOT:-}" || { echo "unit_sim: PDK_ROOT is not set"; exit 1; }
@@ -13,7 +13,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 here=$(cd "$(dirname "$0")" && pwd)
 export TMPDIR=/tmp
 mkdir -p "$work"
-rm -f "$work"/*.v "$work"/*.svh "$work"/*.vvp "$work"/*.log "$work"/*.ys
+rm -f "$work"/*.v "$work"/*.svh "$work"/*.vvp "$work"/*.log "$work"/*.ys "$work"/ring_unit.sv
 
 case $unit in
   mf)
@@ -21,6 +21,13 @@ case $unit in
     bench=$here/../tb/mf/eq_mf_tb.sv
     bench_top=eq_mf_tb
     sources="$*"
+    ;;
+  ring)
+    top=ring_unit
+    bench=$here/../tb/ring/eq_ring_tb.sv
+    bench_top=eq_ring_tb
+    python3 "$here/ring_unit.py" wrapper --out "$work/ring_unit.sv" "$@" || { echo "unit_sim: no ring unit"; exit 1; }
+    sources="$work/ring_unit.sv $*"
     ;;
   *)
     echo "unit_sim: unknown unit $unit"
@@ -39,6 +46,11 @@ esac
   printf 'write_verilog -noattr %s\n' "$work/${top}_rtl.v"
 } > "$work/rtl.ys"
 yosys -q -l "$work/rtl.log" -s "$work/rtl.ys" > /dev/null 2>&1 || { tail -20 "$work/rtl.log"; echo "unit_sim: yosys failed"; exit 1; }
+
+# the ring bench forces registers by their names in that netlist
+if [ "$unit" = ring ]; then
+  python3 "$here/ring_unit.py" registers --out "$work/ring_registers.svh" "$work/${top}_rtl.v" || { echo "unit_sim: no register list"; exit 1; }
+fi
 
 sram=$kit/sg13g2_sram/verilog
 iverilog -g2012 -DFUNCTIONAL -I "$work" -s "$bench_top" -o "$work/sim.vvp" \
