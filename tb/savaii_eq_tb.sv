@@ -12,6 +12,8 @@ module savaii_eq_tb;
   localparam real RX_MAX_NS = 87.719;
   localparam real RX_NOMINAL_NS = 92.92;
   localparam real RX_FAST_NS = 80.0;
+  localparam real RX_BURST_NS = 50.0;
+  localparam real RX_STOP_NS = 20000.0;
   localparam real RING_PERIOD_NS = 100.0;
   localparam real RING_DELAY_NS = 50.0;
   localparam real LOCK_WINDOW_NS = 20000.0;
@@ -51,6 +53,10 @@ module savaii_eq_tb;
   localparam int ESTIMATE_FRAMES = 620;
   localparam int PROBE_FIELD = 2 * SEGMENT;
   localparam int PROBE_LEVEL = 16;
+  localparam int OVERFLOW_BURST = 80;
+  localparam int RESTART_SAMPLES = 40;
+  localparam int FULL_BURST_FIRST = 8;
+  localparam int FULL_BURST_LAST = 40;
 
   localparam int SEG_LOCK = 0;
   localparam int LIVE_VALID = 1;
@@ -1632,9 +1638,95 @@ module savaii_eq_tb;
     if (magnitude(signed16(value) - signed16(saved_q - 16'd512)) >= 256)
       fail($sformatf("FF_Q[5] read %0d after restart, written %0d", signed16(value), signed16(saved_q - 16'd512)));
     wait_outputs(out_count + 200);
+    pause_rx();
+    #(2000.0);
+    check_lossless_count();
+
+    // the later stops follow fast bursts that drop samples, so the model no longer applies
+    stop_compare();
+    overflow_stop_check();
     stop_rx(1);
     wait_quiet();
-    check_lossless_count();
+  endtask
+
+  // A burst at 20 MSym/s fills the FIFO, RX_CLK stops, and the FIFO drains during the stop.
+  // The stream then returns at 10.762 MSym/s and must not lose a sample. The pair captured
+  // before the stop is written by the first rising edge after it, so it is counted then.
+  task automatic burst_stop_restart(input int burst, output bit overflowed);
+    logic [15:0] status;
+    int samples;
+    int written;
+    int outputs;
+    string what;
+    ring_write(REG_STATUS, 16'h0300);
+    read_status(status);
+    if ((status & 16'h0300) !== 16'h0000)
+      fail($sformatf("burst of %0d: STATUS 0x%04h before the burst", burst, status));
+    samples = rx_next;
+    rx_period_ns = RX_BURST_NS;
+    wait (rx_next >= samples + burst);
+    pause_rx();
+    rx_period_ns = RX_NOMINAL_NS;
+    #(RX_STOP_NS);
+    read_status(status);
+    overflowed = status[RX_OVERFLOW];
+    ring_write(REG_STATUS, 16'h0300);
+    read_status(status);
+    if ((status & 16'h0300) !== 16'h0000 || ALARM !== 1'b0)
+      fail($sformatf("burst of %0d: STATUS 0x%04h and ALARM %b after clearing with RX_CLK stopped", burst, status, ALARM));
+
+    written = rx_written;
+    outputs = out_count;
+    alarm_seen_high = 0;
+    resume_rx();
+    wait (rx_next >= samples + burst + RESTART_SAMPLES);
+    pause_rx();
+    #(2000.0);
+    read_status(status);
+    what = overflowed ? "overflowed" : "did not overflow";
+    note($sformatf("burst of %0d samples at 20 MSym/s %s, RX_CLK stopped for %0.0f us: %0d samples and %0d soft symbols after the restart, STATUS 0x%04h",
+                   burst, what, RX_STOP_NS / 1000.0, rx_written - written, out_count - outputs, status));
+    // a drop just before the stop flags the first sample written after it, so RX_DISCONTINUITY
+    // may be set again only after a burst that overflowed
+    what = alarm_seen_high ? "rose" : "stayed low";
+    if (status[RX_OVERFLOW] !== 1'b0 || alarm_seen_high || (!overflowed && status[RX_DISCONTINUITY] !== 1'b0))
+      fail($sformatf("burst of %0d: STATUS 0x%04h %0d samples after the restart from an empty FIFO, ALARM %s",
+                     burst, status, rx_written - written, what));
+    if (out_count - outputs != rx_written - written)
+      fail($sformatf("burst of %0d: %0d soft symbols for %0d samples after the restart from an empty FIFO",
+                     burst, out_count - outputs, rx_written - written));
+    resume_rx();
+  endtask
+
+  task automatic overflow_stop_check();
+    bit overflowed;
+    int last_clean;
+    rx_period_ns = RX_NOMINAL_NS;
+    resume_rx();
+    wait_outputs(out_count + 100);
+
+    // bursts that overflow the FIFO, ending at four phases of its pointers
+    for (int burst = OVERFLOW_BURST; burst < OVERFLOW_BURST + 4; burst++) begin
+      burst_stop_restart(burst, overflowed);
+      if (!overflowed)
+        fail($sformatf("a burst of %0d samples at 20 MSym/s did not set RX_OVERFLOW", burst));
+      wait_outputs(out_count + 20);
+    end
+
+    // bursts one sample longer each time, up to the first that overflows, so that the
+    // longest one without an overflow stops RX_CLK with the FIFO within one entry of full
+    last_clean = 0;
+    overflowed = 0;
+    for (int burst = FULL_BURST_FIRST; burst <= FULL_BURST_LAST && !overflowed; burst++) begin
+      burst_stop_restart(burst, overflowed);
+      if (!overflowed)
+        last_clean = burst;
+      wait_outputs(out_count + 20);
+    end
+    if (!overflowed || last_clean == 0)
+      fail($sformatf("bursts of %0d to %0d samples found no length that just overflows the FIFO", FULL_BURST_FIRST, FULL_BURST_LAST));
+    else
+      note($sformatf("the longest burst without an overflow is %0d samples", last_clean));
   endtask
 
   // the first estimate after RST_N lands whole in the shadow bank
