@@ -37,6 +37,15 @@ frozen. One project target is missed: the chip's clock skew at registers
 (1.502 ns at slow against the specification's 0.4 ns), listed in
 signoff/pending.
 
+Three tests taken from the specification fail on the current RTL and
+are listed in signoff/pending with their figures: the chip bench's rxstop run
+(a sample dropped as an overflow after RX_CLK restarts, with the RX FIFO
+empty), `make unit-sim-mf` (a ready mark made in the cycle of a bank swap is
+lost instead of waiting for the next field sync) and `make unit-sim-ring`
+(RING_RST_N at the core edge that starts an access can leave the register
+ring unanswered until RST_N, or complete a partly loaded write). The RTL
+changes that mend them are not in this tree yet.
+
 All figures below come from run 57: `make signoff` from a clean clone of
 commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
 mk/signoff.mk, run through from 03:18 to 06:44 without a stop
@@ -214,13 +223,13 @@ partition's core is 960.00 x 1,368.36 um.
 |---|---|
 | doc/ | specification (plan.rst), interface (ports, ring, registers, access outcomes), design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | self-checking top-level testbench, four-state reset bench |
+| tb/ | self-checking top-level testbench, four-state reset bench, unit benches of the partition's bank swap (tb/mf) and of the ring under RING_RST_N (tb/ring) |
 | model/ | bit-exact Python model, independent cross-check, rule checks, vector generator |
 | tests/cases/ | vectors written by model/generate.py |
 | constraints/ | SDC per level and mode, and the flow's SDC per level |
 | flow/ | Tcl flow on OpenROAD-flow-scripts, per level |
 | mk/ | make rules for routing, checks, scan and simulations |
-| scripts/ | own checks (floorplan and targets, flat timing, scan shift, reset simulation), fill, layout picture |
+| scripts/ | own checks (floorplan and targets, flat timing, scan shift, reset and unit simulations), fill, layout picture |
 | signoff/ | sign-off configuration per level, locked limits, open items (pending) |
 | runs/ | table of runs and records of the runs that decided something |
 
@@ -240,7 +249,8 @@ which runs `make ci`: the model's rule checks and cross-check, `signoff run`
 with `--only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through global placement with its constraint, macro, supply
 and floorplan checks, `signoff run --early` on the partition's placed database
-and on the chip's synthesized netlist, and the four-state reset simulation.
+and on the chip's synthesized netlist, the four-state reset simulation and the
+two unit simulations.
 
 ## Building
 
@@ -255,6 +265,7 @@ and on the chip's synthesized netlist, and the four-state reset simulation.
 | `make sram-read-slack-eq_mf`, `make sram-read-slack-savaii_eq` | slow-corner slack of every SRAM read path, on a sign-off run's layout and parasitics |
 | `make equiv-dfe-update` | proof of the DFE tap-update registers against the RTL on the chip's synthesized netlist |
 | `make reset-sim` | four-state reset simulation of the chip's RTL |
+| `make unit-sim` (`unit-sim-mf`, `unit-sim-ring`) | Icarus unit simulations: the bank swap at the partition's ports, cycle by cycle, and three copies of the ring unit with RING_RST_N before, after and split across each core edge after a command |
 | `make picture`, `make picture-eq_mf`, `make density-picture` | the layout pictures and the DFE channel's density map (`DENSITY_MARK_FILE=runs/run35_worst_path.txt` marks run 35's worst path) |
 | `make fill-eq_mf` | the partition's own metal, Activ and GatPoly fill of its GDS |
 | `make eco-src`, `make eco-lint` | the patched copy of the tree for the tap-window ECO, and its lint |
