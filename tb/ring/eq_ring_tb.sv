@@ -16,8 +16,6 @@ module eq_ring_tb;
 
   localparam int COPIES = 3;
   localparam int EDGES = 12;
-  localparam int SETUP_POLLS = 1;
-  localparam int CHECK_POLLS = 2;
   localparam int MAX_SPLIT = 8;
   localparam int LOG = 16;
 
@@ -228,32 +226,56 @@ module eq_ring_tb;
     #(RING_INPUT_NS);
   endtask
 
-  // the poll after the command shows it accepted and in flight, and a later
-  // poll shows it done. With one poll only the acceptance is checked.
-  task automatic ring_access(input bit write, input logic [12:0] address, input logic [15:0] data,
-                             input logic [15:0] wanted, input int polls);
-    bit done [COPIES];
-    send_frame(command(write, address, data));
+  // Accesses back to back: the poll after each command shows it accepted and
+  // in flight, and the next command's frame shows it done. The last access is
+  // checked for DONE only when a closing poll is asked for.
+  bit          access_write [4];
+  logic [12:0] access_address [4];
+  logic [15:0] access_data [4];
+  logic [15:0] access_wanted [4];
+
+  function automatic void add_access(int index, bit write, logic [12:0] address, logic [15:0] data, logic [15:0] wanted);
+    access_write[index] = write;
+    access_address[index] = address;
+    access_data[index] = data;
+    access_wanted[index] = wanted;
+  endfunction
+
+  task automatic ring_sequence(input int count, input bit closing_poll);
+    bit accepted [COPIES];
+    logic [31:0] want;
+    int last;
     for (int index = 0; index < COPIES; index++)
-      done[index] = 0;
-    for (int poll = 1; poll <= polls; poll++) begin
-      send_frame('0);
-      for (int index = 0; index < COPIES; index++) begin
-        if (poll == 1 && seen[index] !== {2'b00, write, address, 16'h0000}) begin
-          copy_fail(index, $sformatf("%s not accepted, response 0x%08h", access_name(write, address), seen[index]));
-          done[index] = 1;
-        end else if (poll > 1 && !done[index] && seen[index][31] === 1'b1) begin
-          done[index] = 1;
-          if (seen[index] !== {2'b10, write, address, write ? data : wanted})
-            copy_fail(index, $sformatf("%s answered 0x%08h, expected 0x%08h", access_name(write, address), seen[index],
-                                       {2'b10, write, address, write ? data : wanted}));
+      accepted[index] = 0;
+    for (int step = 0; step <= count; step++) begin
+      if (step < count)
+        send_frame(command(access_write[step], access_address[step], access_data[step]));
+      else if (closing_poll)
+        send_frame('0);
+
+      // done
+      last = step - 1;
+      if (step > 0 && (step < count || closing_poll)) begin
+        want = {2'b10, access_write[last], access_address[last],
+                access_write[last] ? access_data[last] : access_wanted[last]};
+        for (int index = 0; index < COPIES; index++) begin
+          if (accepted[index] && seen[index] !== want)
+            copy_fail(index, $sformatf("%s: response 0x%08h a frame after the command, expected 0x%08h",
+                                       access_name(access_write[last], access_address[last]), seen[index], want));
         end
       end
-    end
-    for (int index = 0; index < COPIES; index++) begin
-      if (!done[index] && polls > 1)
-        copy_fail(index, $sformatf("%s unanswered after %0d polls, response 0x%08h", access_name(write, address), polls,
-                                   seen[index]));
+
+      // accepted
+      if (step < count) begin
+        send_frame('0);
+        want = {2'b00, access_write[step], access_address[step], 16'h0000};
+        for (int index = 0; index < COPIES; index++) begin
+          accepted[index] = seen[index] === want;
+          if (!accepted[index])
+            copy_fail(index, $sformatf("%s: response 0x%08h to the command, expected 0x%08h",
+                                       access_name(access_write[step], access_address[step]), seen[index], want));
+        end
+      end
     end
   endtask
 
@@ -363,8 +385,9 @@ module eq_ring_tb;
     // two reads leave the handshake toggles set and the access registers
     // holding a read of another address with other data
     ring_align();
-    ring_access(1'b0, REG_MU, 16'h0000, MU_RESET, SETUP_POLLS);
-    ring_access(1'b0, REG_FF_I0, OLD_WDATA, {4'h1, REG_FF_I0[11:0]}, SETUP_POLLS);
+    add_access(0, 1'b0, REG_MU, 16'h0000, MU_RESET);
+    add_access(1, 1'b0, REG_FF_I0, OLD_WDATA, {4'h1, REG_FF_I0[11:0]});
+    ring_sequence(2, 1'b0);
 
     // the RING_FS edge of the write is placed at least a margin ahead of the
     // next core edge, so that copy 0's reset comes after it
@@ -383,9 +406,10 @@ module eq_ring_tb;
 
     // every copy must answer again
     ring_align();
-    ring_access(1'b0, REG_ID, 16'h0000, ID_VALUE, CHECK_POLLS);
-    ring_access(1'b1, REG_MU, CHECK_WDATA, 16'h0000, CHECK_POLLS);
-    ring_access(1'b0, REG_MU, 16'h0000, CHECK_WDATA, CHECK_POLLS);
+    add_access(0, 1'b0, REG_ID, 16'h0000, ID_VALUE);
+    add_access(1, 1'b1, REG_MU, CHECK_WDATA, 16'h0000);
+    add_access(2, 1'b0, REG_MU, 16'h0000, CHECK_WDATA);
+    ring_sequence(3, 1'b1);
     repeat (4) @(posedge core_clk);
     for (int index = 0; index < COPIES; index++) begin
       if (!log_allowed(index))
