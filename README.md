@@ -43,8 +43,9 @@ are listed in signoff/pending with their figures: the chip bench's rxstop run
 empty), `make unit-sim-mf` (a ready mark made in the cycle of a bank swap is
 lost instead of waiting for the next field sync) and `make unit-sim-ring`
 (RING_RST_N at the core edge that starts an access can leave the register
-ring unanswered until RST_N, or complete a partly loaded write). The RTL
-changes that mend them are not in this tree yet.
+ring unanswered until RST_N, or complete a partly loaded write). While the
+rxstop run fails, sign-off's coverage and mutant checks cannot run, and they
+are listed too. The RTL changes that mend them are not in this tree yet.
 
 All figures below come from run 57: `make signoff` from a clean clone of
 commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
