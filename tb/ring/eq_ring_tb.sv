@@ -382,8 +382,9 @@ module eq_ring_tb;
     #(SETTLE_NS);
     logging = 1;
 
-    // two reads leave the handshake toggles set and the access registers
-    // holding a read of another address with other data
+    // two reads first, so that the write under the reset leaves the handshake
+    // toggles set, and the access registers hold a read of another address
+    // with other data until that write starts
     ring_align();
     add_access(0, 1'b0, REG_MU, 16'h0000, MU_RESET);
     add_access(1, 1'b0, REG_FF_I0, OLD_WDATA, {4'h1, REG_FF_I0[11:0]});
