@@ -37,16 +37,6 @@ frozen. One project target is missed: the chip's clock skew at registers
 (1.502 ns at slow against the specification's 0.4 ns), listed in
 signoff/pending.
 
-Three tests taken from the specification fail on the current RTL and
-are listed in signoff/pending with their figures: the chip bench's rxstop run
-(a sample dropped as an overflow after RX_CLK restarts, with the RX FIFO
-empty), `make unit-sim-mf` (a ready mark made in the cycle of a bank swap is
-lost instead of waiting for the next field sync) and `make unit-sim-ring`
-(RING_RST_N at the core edge that starts an access can leave the register
-ring unanswered until RST_N, or complete a partly loaded write). While the
-rxstop run fails, sign-off's coverage and mutant checks cannot run, and they
-are listed too. The RTL changes that mend them are not in this tree yet.
-
 All figures below come from run 57: `make signoff` from a clean clone of
 commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
 mk/signoff.mk, run through from 03:18 to 06:44 without a stop
