@@ -61,9 +61,9 @@ means the covering run has not been made yet; the README lists these.
                   giving a false echo, and training ran off its reference.     discontinuity flag that clears segment lock, aborts an  (properties only)
                                                                                armed capture, restarts the fill count and ends
                                                                                training.
-   P4   serious   A ring reset could let the request toggle reach the core     The toggle has two more synchronizer stages than the    bench run reset_ring (equal synchronizer delays
-                  before the reset, so the core ran a stale access.            ring reset, which also clears them, and the ring side   only; the unequal case is argued, not simulated)
-                                                                               waits for the core's report.
+   P4   serious   A ring reset could let the request toggle reach the core     The toggle has two more synchronizer stages than the    bench run reset_ring; ``make unit-sim-ring``,
+                  before the reset, so the core ran a stale access.            core side's clear, which also clears them, and the ring with the reset before, after and split across
+                                                                               side waits for the core's report.                       each core edge
    D1   serious   The planned feedback step sizes (MU 0xA8DB) made the         MU resets to 0xDCDB.                                    model record in runs/; every bench run
                   feedback LMS diverge in every model case.
    D2   serious   Taps of magnitude 1 from the estimate's floor left precursor Components of magnitude 1 are set to zero.              model record in runs/; bench runs bit-exact
@@ -76,9 +76,17 @@ means the covering run has not been made yet; the README lists these.
                   cursor tap read 0).
    D5   minor     The partition's reset port left its 2,201-flop reset tree    The partition retimes the reset release locally.        placed timing of eq_mf in runs/
                   0.03 ns of recovery slack.
-   D6   minor     RING_RST_N arriving within the skew between the ring and     Open; the window is the reset-tree skew, and no check   open
-                  core reset trees at the capturing core edge could capture    covers it yet.
-                  command fields while they are cleared.
+   D6   minor     RING_RST_N arriving within the skew between the ring and     The command registers are reset by RST_N alone and      ``make unit-sim-ring``: RING_RST_N before, after
+                  core reset trees at the capturing core edge could capture    change only at an accept, and the core side takes the   and split across each core edge after a command
+                  command fields while they are cleared.                       ring reset only as a synchronous clear, through eq_sync (passes; 26 of 61 runs failed before the change)
+                                                                               after its reset synchronizer.
+   D7   serious   After an overflow, an RX_CLK stop and a drain, the first     RX_CLK writes a four-entry ring and takes nothing from  bench run rxstop, bursts that overflow or fill
+                  sample after the restart was dropped as an overflow, because the core side; the core side moves each pair into the   the FIFO to one entry short before a stop
+                  the write side judged the FIFO full against a read pointer   FIFO and drops it only when the FIFO is full.           (passes; failed before the change)
+                  synchronized on RX_CLK before the stop.
+   D8   minor     A second ready mark made in the cycle of a bank swap was     The swap keeps a mark of its own cycle pending for the  ``make unit-sim-mf``, 42 cases on both sides of
+                  cleared by the swap, although it came after the limit for    next field sync.                                        the limit (passes; 8 failed before the change)
+                  that swap.
    ==== ========= ============================================================ ======================================================= ================================================
 
 Tap-window ECO
