@@ -28,6 +28,7 @@
       "rtl/eq_chest_lag.sv",
       "rtl/eq_chest_load.sv",
       "rtl/eq_chest_scale.sv",
+      "rtl/eq_chest_sidelobe.sv",
       "rtl/eq_clk_mux.sv",
       "rtl/eq_clkrst.sv",
       "rtl/eq_dfe.sv",

@@ -46,6 +46,7 @@ module eq_chest_load #(
   logic [2:0]  digit_q;
   logic [5:0]  tap_i;
   logic [5:0]  tap_q;
+  logic signed [5:0] sidelobe;
 
   // R = floor(2^21 / P), one quotient bit a cycle, then gain = 31 R
   assign remainder_next = {remainder[14:0], divide_step == 5'd0};
@@ -148,6 +149,12 @@ module eq_chest_load #(
     end
   end
 
+  // the main path's known sidelobe comes off the in-phase rail
+  eq_chest_sidelobe u_sidelobe (
+    .tap_index(index),
+    .sidelobe(sidelobe)
+  );
+
   eq_chest_scale u_scale_i (
     .clk(clk),
     .rst_n(rst_n),
@@ -156,6 +163,7 @@ module eq_chest_load #(
     .conjugate(1'b0),
     .digit(digit_i),
     .gain(gain),
+    .sidelobe(sidelobe),
     .tap(tap_i)
   );
 
@@ -167,6 +175,7 @@ module eq_chest_load #(
     .conjugate(1'b1),
     .digit(digit_q),
     .gain(gain),
+    .sidelobe(6'sd0),
     .tap(tap_q)
   );
 

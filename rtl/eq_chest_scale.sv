@@ -6,6 +6,7 @@ module eq_chest_scale (
   input  logic        conjugate,
   input  logic [2:0]  digit,
   input  logic [26:0] gain,
+  input  logic signed [5:0] sidelobe,
   output logic [5:0]  tap
 );
 
@@ -18,6 +19,7 @@ module eq_chest_scale (
   logic [13:0]        lower;
   logic               owed;
   logic [14:0]        lower_next;
+  logic [27:0]        start;
   logic [13:0]        settled;
   logic signed [6:0]  whole;
   logic signed [5:0]  limited;
@@ -31,8 +33,10 @@ module eq_chest_scale (
 
   // product = upper 2^14 + lower, times 4 plus the term each step
   // the carry out of the lower half enters the upper half one step late,
-  // when it is worth 4, to keep the halves apart. clear loads 16, which the
-  // eight steps scale to the rounding offset 2^20.
+  // when it is worth 4, to keep the halves apart. clear loads 16 - 2 S, which
+  // the eight steps scale to the rounding offset 2^20 less the known sidelobe
+  // 2^17 S, in two's complement across both halves.
+  assign start = 28'sd16 - (28'(sidelobe) <<< 1);
   assign lower_next = {1'b0, lower[11:0], 2'b00} + {1'b0, term[13:0]} + {14'd0, minus};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,8 +45,8 @@ module eq_chest_scale (
       lower <= '0;
       owed <= 1'b0;
     end else if (clear) begin
-      upper <= '0;
-      lower <= 14'd16;
+      upper <= start[27:14];
+      lower <= start[13:0];
       owed <= 1'b0;
     end else if (step) begin
       upper <= {upper[11:0], 2'b00} + term[27:14] + {11'd0, owed, lower[13:12]};
