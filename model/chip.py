@@ -58,13 +58,17 @@ def rounded(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+# np.clip costs several microseconds on a scalar, which the symbol loop
+# cannot afford, so scalars take min and max
 def saturate(value, width):
     high = (1 << (width - 1)) - 1
-    return np.clip(value, -high - 1, high)
+    if np.ndim(value) == 0:
+        return max(-high - 1, min(high, value))
+    return np.minimum(np.maximum(value, -high - 1), high)
 
 
 def slice_level(z):
-    return np.clip(2 * (z >> 16) + 1, -7, 7)
+    return max(-7, min(7, 2 * (z >> 16) + 1))
 
 
 def mu_fields(mu):
@@ -299,7 +303,6 @@ def run(x_i, x_q, discontinuities=(), lanes=10, mu=MU_RESET, dd_enable=True, sna
     e = np.zeros(symbols, dtype=np.int64)
     taken = {}
     wanted = set(int(n) for n in snapshots)
-    ff_taps = np.arange(FF_TAPS)
     row_taps = np.arange(1, FB_ROW_TAPS + 1)
 
     for n in range(symbols):
@@ -309,14 +312,15 @@ def run(x_i, x_q, discontinuities=(), lanes=10, mu=MU_RESET, dd_enable=True, sna
             taken[n] = SimpleNamespace(f_i=f_i.copy(), f_q=f_q.copy(), b=b[1:].copy(), t_i=bank[0], t_q=bank[1])
 
         # feedforward, then its update with e[n-2]
-        yff[n] = saturate(rounded(f_i @ m_i_history[now - ff_taps] - f_q @ m_q_history[now - ff_taps], 13), 17)
+        yff[n] = saturate(rounded(f_i @ m_i_history[now - FF_TAPS + 1:now + 1][::-1]
+                                  - f_q @ m_q_history[now - FF_TAPS + 1:now + 1][::-1], 13), 17)
         if n >= 2 and mode[n - 2] != IDLE:
             shift = shifts[step[n - 2]][0]
-            f_i = saturate(f_i + rounded(e[n - 2] * m_i_history[now - 2 - ff_taps], shift), 16)
-            f_q = saturate(f_q - rounded(e[n - 2] * m_q_history[now - 2 - ff_taps], shift), 16)
+            f_i = saturate(f_i + rounded(e[n - 2] * m_i_history[now - FF_TAPS - 1:now - 1][::-1], shift), 16)
+            f_q = saturate(f_q - rounded(e[n - 2] * m_q_history[now - FF_TAPS - 1:now - 1][::-1], shift), 16)
 
         # partial sum leaves out the nearest tap
-        partial[n] = b[2:] @ d_history[now - np.arange(2, FB_TAPS + 1)]
+        partial[n] = b[2:] @ d_history[now - FB_TAPS:now - 1][::-1]
         nearest[n] = b[1]
 
         # close and slicer
@@ -330,8 +334,10 @@ def run(x_i, x_q, discontinuities=(), lanes=10, mu=MU_RESET, dd_enable=True, sna
         # feedback row n mod 11 with e[n-1], seen from symbol n+1
         if n >= 1 and mode[n - 1] != IDLE:
             shift = shifts[step[n - 1]][1]
-            ks = FB_ROW_TAPS * (n % FB_ROWS) + row_taps
-            b[ks] = saturate(b[ks] - rounded(e[n - 1] * d_history[now - 1 - ks] * 1024, shift), 19)
+            first = FB_ROW_TAPS * (n % FB_ROWS) + 1
+            ks = first + row_taps - 1
+            past = d_history[now - first - FB_ROW_TAPS:now - first][::-1]
+            b[ks] = saturate(b[ks] - rounded(e[n - 1] * past * 1024, shift), 19)
 
     # output flags follow the main path through both cursors
     out_seg = np.zeros(symbols, dtype=bool)
