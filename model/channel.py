@@ -2,15 +2,13 @@
 
 import numpy as np
 
-from pn511 import PN511, lfsr_bits
+from pn511 import PN511, PN63
 
 SEGMENT = 832
 SEGMENT_SYNC = (5, -5, -5, 5)
 LEVELS = np.array([-7, -5, -3, -1, 1, 3, 5, 7])
 SCALE = 32.0
 MARGIN = 64
-
-PN63 = lfsr_bits((6, 1, 0), "100111", 63)
 
 # Stand-in for the Q rail of the VSB signal, which is really the Hilbert
 # transform of the I symbols. This short antisymmetric FIR has about half the

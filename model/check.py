@@ -5,6 +5,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import channel
 import chip
 import generate
 
@@ -101,6 +102,22 @@ unused = [chip.run(x_i, x_q, discontinuities=[early, relock], mu=mu).y for mu in
 expect(not np.array_equal(unused[0], unused[1]),
        f"with the first window cut at {early} the acquisition fields of MU still change the output")
 
+# known sidelobes
+# A field sync segment with zeros ahead of it and no noise leaves only the main
+# path in the estimate, so the in-phase taps off the cursor come out near zero
+# before rounding.
+rng = np.random.default_rng(5)
+start = chip.CAPTURE_BEFORE - chip.FIELD_SYNC_COUNT
+for field in (0, 1):
+    clean = np.zeros(chip.CAPTURE, dtype=np.int64)
+    clean[start:] = 32 * np.array(channel.field_sync_segment(rng, field))[:chip.CAPTURE - start]
+    estimate = chip.average(None, *chip.correlate(clean, np.zeros_like(clean), chip.CAPTURE_BEFORE))
+    scaled_i = chip.scaled_taps(estimate, 10)[0]
+    cursor = chip.WINDOW_END_LAG - chip.CURSOR_LAG
+    largest = np.max(np.abs(np.delete(scaled_i, cursor))) / 2 ** 21
+    expect(largest < 0.125 and chip.rounded(scaled_i[cursor], 21) == 31,
+           f"a clean main path in field {field} leaves in-phase taps of {largest:.3f} tap step at most off the cursor")
+
 # a sample that would match in search
 match = 3
 reset_match = chip.run(x_i, x_q, discontinuities=[match])
@@ -108,5 +125,5 @@ expect(plain.confidence[match] == 1 and reset_match.confidence[match] == 0,
        f"sample {match} matches the pattern but is not matched in search")
 
 if failures:
-    raise SystemExit(f"{len(failures)} of the discontinuity and step rules failed")
-print("every discontinuity and step rule holds")
+    raise SystemExit(f"{len(failures)} of the discontinuity, step and sidelobe rules failed")
+print("every discontinuity, step and sidelobe rule holds")

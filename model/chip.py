@@ -8,7 +8,7 @@ from types import SimpleNamespace
 
 import numpy as np
 
-from pn511 import PN511_SIGNS
+from pn511 import PN511_SIGNS, PN63_SIGNS
 
 SEGMENT = 832
 SYNC_SIGNS = (1, 0, 0, 1)
@@ -20,7 +20,9 @@ CAPTURE_BEFORE = 151
 CAPTURE_AFTER = 616
 LAGS = 256
 PN_LENGTH = 511
+CURSOR_LAG = 128
 WINDOW_END_LAG = 157
+SIDELOBE_SHIFT = 17
 
 # The end of a load and the restart of capture depend on core cycles, which
 # are not kept here. Both are settled by 1,664 symbols after the field sync
@@ -133,17 +135,49 @@ def average(estimate, h_i, h_q):
     return e_i + ((g_i - e_i) >> 2), e_q + ((g_q - e_q) >> 2)
 
 
-def filter_taps(estimate, lanes):
+def known_sidelobes():
+    """Correlation of the PN511 with the symbols that every field sync segment
+    puts into the capture window (segment sync, PN511, first PN63), as signs,
+    for lags 0 to WINDOW_END_LAG, with the cursor lag set to zero."""
+    known = np.zeros(CAPTURE, dtype=np.int64)
+    start = CAPTURE_BEFORE - FIELD_SYNC_COUNT
+    content = [1, -1, -1, 1] + PN511_SIGNS + PN63_SIGNS
+    known[start:start + len(content)] = content
+    pn = np.array(PN511_SIGNS, dtype=np.int64)
+    table = np.array([pn @ known[lag:lag + PN_LENGTH] for lag in range(WINDOW_END_LAG + 1)], dtype=np.int64)
+    table[CURSOR_LAG] = 0
+    return table
+
+
+SIDELOBES = known_sidelobes()
+
+
+def scaled_taps(estimate, lanes):
+    """Taps before rounding, in units of 2**-21 tap step, as (a_i, a_q), or
+    None for an all-zero window."""
     e_i, e_q = estimate
     lags = WINDOW_END_LAG - np.arange(11 * lanes)
     window_i = e_i[lags]
     window_q = e_q[lags]
     peak = int(max(np.max(np.abs(window_i)), np.max(np.abs(window_q))))
     if peak == 0:
-        return np.zeros(11 * lanes, dtype=np.int64), np.zeros(11 * lanes, dtype=np.int64)
+        return None
     gain = (1 << 21) // peak
-    t_i = np.clip(rounded(31 * gain * window_i, 21), -31, 31)
-    t_q = np.clip(rounded(-31 * gain * window_q, 21), -31, 31)
+
+    # Each known sidelobe of the main path is taken off the in-phase taps at
+    # 1/16 tap step a unit (31/511 within 3%). This is exact while the cursor
+    # lag holds the peak, and keeps the sidelobe at lag 65 off the coring edge.
+    a_i = 31 * gain * window_i - (SIDELOBES[lags] << SIDELOBE_SHIFT)
+    a_q = -31 * gain * window_q
+    return a_i, a_q
+
+
+def filter_taps(estimate, lanes):
+    scaled = scaled_taps(estimate, lanes)
+    if scaled is None:
+        return np.zeros(11 * lanes, dtype=np.int64), np.zeros(11 * lanes, dtype=np.int64)
+    t_i = np.clip(rounded(scaled[0], 21), -31, 31)
+    t_q = np.clip(rounded(scaled[1], 21), -31, 31)
 
     # coring: the estimate's floor rounds to +-1
     t_i[np.abs(t_i) == 1] = 0

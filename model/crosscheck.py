@@ -34,7 +34,29 @@ def pn511():
     return signs
 
 
+def pn63():
+    state = [1, 0, 0, 1, 1, 1]
+    signs = []
+    for _ in range(63):
+        bit = state[5]
+        signs.append(1 if bit else -1)
+        state = [bit ^ state[4]] + state[:5]
+    return signs
+
+
 PN = pn511()
+
+
+# PN511 against the field sync segment's known symbols in the capture window,
+# which hold the segment sync at sample 124, the PN511 at 128 and a PN63 at 639
+def known_sidelobe(lag):
+    known = [0] * 768
+    for offset, sign in enumerate([1, -1, -1, 1] + PN + pn63()):
+        known[124 + offset] = sign
+    return 0 if lag == 128 else sum(PN[j] * known[lag + j] for j in range(511))
+
+
+SIDELOBE = [known_sidelobe(lag) for lag in range(158)]
 
 
 def find_sync(x_i, disc):
@@ -84,7 +106,7 @@ def estimate_taps(x_i, x_q, end, average):
     if peak == 0:
         return [0] * taps, [0] * taps, average
     gain = (1 << 21) // peak
-    t_i = [max(-31, min(31, rounded(31 * gain * average[157 - k][0], 21))) for k in range(taps)]
+    t_i = [max(-31, min(31, rounded(31 * gain * average[157 - k][0] - SIDELOBE[157 - k] * (1 << 17), 21))) for k in range(taps)]
     t_q = [max(-31, min(31, rounded(-31 * gain * average[157 - k][1], 21))) for k in range(taps)]
     t_i = [0 if abs(tap) == 1 else tap for tap in t_i]
     t_q = [0 if abs(tap) == 1 else tap for tap in t_q]

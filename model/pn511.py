@@ -1,7 +1,8 @@
-"""Field-sync PN511 of ATSC A/53 Part 2, section 5.3.
+"""Field-sync PN511 and PN63 of ATSC A/53 Part 2, section 5.3.
 
-Generator x^9 + x^7 + x^6 + x^4 + x^3 + x + 1, preload 010000000 into stages
-X1 to X9, output taken from X9. Bit 1 is sent as +5 and bit 0 as -5.
+PN511: generator x^9 + x^7 + x^6 + x^4 + x^3 + x + 1, preload 010000000 into
+stages X1 to X9, output taken from X9. PN63: generator x^6 + x + 1, preload
+100111. Bit 1 is sent as +5 and bit 0 as -5.
 """
 
 
@@ -22,6 +23,8 @@ def lfsr_bits(degrees, preload, length):
 
 PN511 = lfsr_bits((9, 7, 6, 4, 3, 1, 0), "010000000", 511)
 PN511_SIGNS = [1 if bit else -1 for bit in PN511]
+PN63 = lfsr_bits((6, 1, 0), "100111", 63)
+PN63_SIGNS = [1 if bit else -1 for bit in PN63]
 
 # first 32 bits as printed in the standard
 FIRST_WORD = 0x017FCAAE
@@ -35,6 +38,8 @@ def check():
         raise ValueError(f"PN511 starts {word:08X}, expected {FIRST_WORD:08X}")
     if sum(PN511) != 256:
         raise ValueError(f"PN511 has {sum(PN511)} ones, expected 256")
+    if sum(PN63) != 32:
+        raise ValueError(f"PN63 has {sum(PN63)} ones, expected 32")
 
 
 if __name__ == "__main__":
