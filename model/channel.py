@@ -41,7 +41,11 @@ def field_sync_segment(rng, field_index, corrupt_prefix=False):
 
 
 def symbol_stream(rng, leading, fields, segments_per_field, corrupt_sync=(), corrupt_field=()):
-    """Segments in order, with the index of each field sync segment."""
+    """Segments in order, with the index of each field sync segment.
+
+    segments_per_field is a count, or a sequence of counts taken in turn.
+    """
+    spacing = np.atleast_1d(segments_per_field)
     symbols = []
     field_starts = []
     for _ in range(leading):
@@ -49,7 +53,7 @@ def symbol_stream(rng, leading, fields, segments_per_field, corrupt_sync=(), cor
     for field in range(fields):
         field_starts.append(len(symbols))
         symbols += field_sync_segment(rng, field, corrupt_prefix=field in corrupt_field)
-        for _ in range(segments_per_field - 1):
+        for _ in range(int(spacing[field % len(spacing)]) - 1):
             symbols += data_segment(rng)
     symbols = np.array(symbols, dtype=np.int64)
 
