@@ -56,9 +56,9 @@ against the slow library, before scan and buffering), and add up to about
 47,000 cells, against about 31,000 first estimated. The feedback products
 (ten 19 x 3 products a slot) and the four feedforward multipliers set the
 DFE's size, and the lanes set the partition's. LANES = 8 would save about
-3,900 cells but shortens the span to 88 taps, and in the model the moving
-pre-echo case then rose to 1.00 dB (over the limit), against 0.80 dB with
-ten lanes. LANES stays at 10, and the planned size is about 47,000 cells.
+3,900 cells but shortens the span to 88 taps, which reach 58 symbols ahead of
+the cursor against 80. LANES stays at 10, and the planned size is about 47,000
+cells.
 
 Symbol frame
 ------------
@@ -273,19 +273,54 @@ clears the count and then counts as the first new sample. The estimator works in
 5. Taps. The window of 11 LANES lags ends at lag 157, so that lag 128 (the
    cursor) falls on tap 29. With P the largest magnitude of E_I[l] and E_Q[l]
    over the window (P = 0 gives all-zero taps) and R = floor(2**21 / P), tap k is
-   the conjugate of lag 157 - k:
+   the conjugate of lag 157 - k, with the main path's known sidelobe S taken
+   off the in-phase rail:
 
-       t_I[k] = clamp(round(31 R E_I[157 - k], 21), -31, 31)
+       t_I[k] = clamp(round(31 R E_I[157 - k] - 2**17 S[157 - k], 21), -31, 31)
        t_Q[k] = clamp(round(-31 R E_Q[157 - k], 21), -31, 31)
 
-   A component of magnitude 1 is then set to zero. The estimate's floor (PN511
-   sidelobes and noise) sits near 2% of the main path in every field, so
-   averaging does not remove it, and taps of magnitude 1 ahead of the cursor
-   would leave precursor ISI that the equalizer cannot cancel.
+   A component of magnitude 1 is then set to zero. The floor that remains in
+   the estimate (the data segment ahead of the field sync, noise and the
+   sidelobes of other paths) does not average away, and taps of magnitude 1
+   ahead of the cursor would leave precursor ISI that the equalizer cannot
+   cancel.
 
 6. Load. The taps are written into the shadow bank through the partition's
    register port, one a frame, and ``ctl_shadow_ready`` is pulsed after the
    last write. The estimator is then idle.
+
+S[l] is the correlation of the PN511 with the symbols c[i] that every field
+sync segment puts into window sample i, counted as signs: the segment sync at
+124 to 127 (+1, -1, -1, +1), the PN511 at 128 to 638 and the first PN63 at
+639 to 701, with c[i] = 0 elsewhere:
+
+    S[l] = sum over j = 0 .. 510 of p[j] c[l + j],  S[128] = 0
+
+The middle PN63, whose sign alternates between fields, starts at sample 702
+and reaches no lag of the window. While the main path holds the peak P, its
+sidelobe at lag l is 31 S[l] / 511 tap steps, and S[l] / 16 is within 3% of
+that. Without the term, the sidelobe at lag 65 (-1.33 tap steps, mostly the
+PN511's aperiodic autocorrelation at shift 63) lies on the coring edge, and
+tap 92 moves between 0 and -2 from one estimate to the next in every channel.
+S takes 6 bits and is a constant of the tap index, so the estimator can add
+-2**17 S to the rounding offset of the in-phase product.
+
+.. table:: S[157 - k] for tap k = 11 L + i, lane L by row and i by column
+
+   ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+   L      0    1    2    3    4    5    6    7    8    9    10
+   ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+   0      -9   -1   3    3    7    -5   7    -5   -3   3    -13
+   1      -7   5    -5   -5   -5   -5   -3   -11  -7   -9   -3
+   2      -5   -5   1    5    1    -1   -3   0    -3   -1   1
+   3      1    0    -1   -2   1    -8   -5   -6   -7   -8   -7
+   4      -4   -3   -2   -1   -8   1    6    -3   6    -3   4
+   5      1    6    1    2    5    2    -13  0    7    2    -7
+   6      -2   7    0    -1   -2   -3   4    5    6    -1   4
+   7      5    2    1    -4   -3   2    -7   -10  -15  -2   3
+   8      -10  1    4    -3   -22  3    2    -5   12   1    2
+   9      1    2    -7   10   -3   10   -7   -2   11   6    11
+   ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
 CAP is written only in slot 0. The estimator reads CAP and reads and writes
 EST in any slot, because it is their only user. Eight lags are correlated at
@@ -433,7 +468,24 @@ are chosen within these limits.
 At a bank swap the feedback taps keep the values adapted to the old matched
 filter, and one feedback row is updated every 11 symbols, so the feedback taps
 settle on the new filter with a time constant of about 4,300 symbols at the
-tracking step.
+tracking step. The segment after a swap therefore carries the whole change. A
+tap that moves by 2 (the smallest move past coring) behind the cursor adds
+ISI of about (2/31)^2 of the symbol power, some 90 units squared at the soft
+output's scale, which is several dB at 30 dB SNR. The known-sidelobe term of
+the estimator keeps the taps of an unchanging channel still. Taps still move
+when a component of the estimate crosses a rounding edge, as the image of a
+moving pre-echo in the first estimate decays over the following fields.
+
+A field sync segment carries more slicer error than a data segment even when
+no tap moves. Its symbols are all +5 or -5, so the residual ISI that the
+structure leaves (far pre-echoes, and the precursor of the quadrature rail
+beyond the three precursor feedforward taps) has 25/21 of the power that it
+has in data, 0.76 dB more. Where that ISI is most of P, as with a moving
+pre-echo of 0.05 to 0.1, the field sync segment reads about 0.65 dB above the
+data segment before it, and P varies from segment to segment by about 0.3 dB
+(one standard deviation). ``mse_step_db`` takes P_after from the field sync
+segment, so it exceeds the requirement's 1 dB at about one swap in ten over
+the model's verification channels with no tap moving at all.
 
 Output unit (eq_out)
 --------------------
@@ -769,7 +821,37 @@ per microsecond over whole RX_CLK periods of the workload run.
 (y - 32 d)^2 with d the eight-level decision of y, "after" is the output
 segment that starts at the FIELD_SYNC flag and "before" the output segment
 ahead of it. Output segments are delimited by SEG_SYNC. The first swap is left
-out because the segment before it carries no filter.
+out because the segment before it carries no filter. The limit is 1.0 dB.
+
+The testbench takes ``mse_step_db`` from the preecho case: 22 fields spaced
+3, 3 and 4 segments in turn, a pre-echo of 0.1 at -90 degrees that starts 16
+symbols early and moves one symbol earlier at every field sync segment, and
+30 dB SNR, which gives 20 swaps after the first in 62,400 samples.
+
+``model/swap_steps.py`` (``make swap-steps``) measures the same figure on the
+bit-exact model over a wider set, in about three minutes on four processes.
+Every run has 24 fields 3 segments apart or 23 fields 4 segments apart, so 22
+or 21 swaps after the first, and is drawn at 30, 33 and 36 dB SNR.
+
+.. table:: Channels of model/swap_steps.py (pre-echo start in symbols early)
+
+   ======== ============================================ ========================== ================
+   channels moving pre-echo                              near echoes                segments a field
+   ======== ============================================ ========================== ================
+   18       0.05 and 0.1, at 0, 90 and -90 deg, from 10, none                       3, 4 and 3
+            24 and 40
+   3        0.08 at -90 deg from 24, 0.1 at 0 deg from   those of workload          3, 4 and 3
+            10, 0.05 at 90 deg from 30
+   3        0.05 at 90 deg from 40, 0.1 at -90 deg from  that of bubbles            3, 4 and 3
+            24, 0.08 at 0 deg from 15
+   2        none                                         none                       3 and 4
+   ======== ============================================ ========================== ================
+
+It prints each run's worst swap and the taps that the swaps changed, and
+counts the swaps with and without a tap change apart, since the second kind
+shows the field sync segment's own excess (see Limits of the structure). It
+fails when any swap exceeds 1.0 dB or a run gives fewer than 20 swaps after
+the first.
 
 Tap-window change (ECO)
 -----------------------
