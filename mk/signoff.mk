@@ -13,7 +13,7 @@ SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
 # Flat timing, the chip's SRAM read paths and the hand-off views read the
 # sign-off runs' netlists and parasitics, so they come last.
 # Reruns give the same figures, since every item's thread count is fixed here.
-SIGNOFF_WAVE1 ?= views-eq_mf@8 reset-sim@1
+SIGNOFF_WAVE1 ?= views-eq_mf@8 reset-sim@1 swap-steps@4
 SIGNOFF_WAVE2 ?= final-savaii_eq@8 signoff-eq_mf@3 $(SIGNOFF_ECO_PARTITION) check-targets-eq_mf@1
 SIGNOFF_WAVE3 ?= signoff-savaii_eq@6 $(SIGNOFF_ECO_CHIP) scan-shift-routed@2 check-targets-savaii_eq@1 \
   sram-read-slack-eq_mf@1 equiv-dfe-update@1

@@ -20,3 +20,8 @@ routed_databases = $(if $(filter $(MF_RESULTS),$(ROUTED_MF_RESULTS)),final-eq_mf
 scan-shift-routed: $(routed_databases)
 	FLOW_HOME=$(FLOW_HOME) SCAN_STAGE=6_final SCAN_CHIP_STAGE=$(ROUTED_CHIP_STAGE) \
 	  scripts/scan_shift.sh $(ROUTED_MF_RESULTS) $(ROUTED_TOP_RESULTS) $(ROUTED_SHIFT_WORK) $(NUM_CORES)
+
+# slicer error step at every tap swap, bit-exact model over the verification channels
+.PHONY: swap-steps
+swap-steps:
+	$(PYTHON_EXE) model/swap_steps.py --jobs $(NUM_CORES)
