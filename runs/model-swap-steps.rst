@@ -37,8 +37,9 @@ figure" found the same cause on the seven-field case.
 Figures
 -------
 
-``make swap-steps`` (78 runs, 1,689 swaps after the first, 166 s on four
-processes). The column before the term is the same run with a zero table.
+``make swap-steps`` at commit ed002b9 (78 runs, 1,689 swaps after the first,
+138 s on four processes). The column before the term is the same run with a
+zero table.
 
 .. table:: model/swap_steps.py
 

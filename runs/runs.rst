@@ -297,8 +297,8 @@ run signoff/eq_mf_eco.toml -j 4`` in a copy of the patched tree: SIGNOFF PASS,
    model, MU 0xDCDB           (2)         mse_step_db 1.19 dB preecho, 1.26 dB sync        model-step-sizes
    model, acquisition rule    6017448+    mse_step_db 0.80 dB preecho, 0.75 dB sync        model-step-sizes
    model, LANES 8             (2)         mse_step_db 1.00 dB preecho (1.0024)             model-step-sizes
-   model, swap steps          eb6de11 (3) worst swap 5.53 dB, 308 of 1,689 over 1.0 dB         model-swap-steps
-   model, swap steps          (4)         worst swap 1.71 dB, 168 of 1,689 over 1.0 dB         model-swap-steps
+   model, swap steps          ed002b9 (3) worst swap 5.53 dB, 308 of 1,689 over 1.0 dB         model-swap-steps
+   model, swap steps          ed002b9     worst swap 1.71 dB, 168 of 1,689 over 1.0 dB         model-swap-steps
    model, preecho 22 fields   eb6de11     mse_step_db 1.08 dB (1.67 dB without the term)   model-swap-steps
    chip bench, first          (2)         zeros after the first swap in all runs           chip-bench-first
    signoff bench              f595bbc     15 of 15 items, msym_per_s 11.4, mse 0.799 dB    chip-bench-first
@@ -306,6 +306,5 @@ run signoff/eq_mf_eco.toml -j 4`` in a copy of the patched tree: SIGNOFF PASS,
    ========================== =========== ================================================ ======================
 
 (2) Working tree during the session that wrote the model and RTL, not a commit.
-(3) ``model/swap_steps.py`` of the next commit, with the known-sidelobe table
+(3) ``model/swap_steps.py`` of commit ed002b9, with the known-sidelobe table
 set to zero, which is the tap formula before commit 16a789b.
-(4) ``make swap-steps`` at the commit that added it.
