@@ -21,8 +21,8 @@ means the covering run has not been made yet; the README lists these.
    R3   serious   The sample reached the delay-line write register after slot  The FIFO is popped in slot 6 of the frame before, and   bench runs workload (full rate) and bubbles (RX
                   11 had read row n, so lane 0 used a stale sample.            the specification gives each unit's slot offset.        idle frames), bit-exact, in signoff bench of
                                                                                                                                        partition run 13 (pass)
-   R4   serious   A capture window inside the field sync segment covered lags  CAP is a circular buffer frozen 616 samples after       bench run preecho with pre-echoes 24 to 30
-                  -4 to +251, so a pre-echo 2 us early got no tap.             detection, so lags cover -128 to +127.                  symbols early (passes, 0.80 dB)
+   R4   serious   A capture window inside the field sync segment covered lags  CAP is a circular buffer frozen 616 samples after       bench run preecho with pre-echoes 16 to 37
+                  -4 to +251, so a pre-echo 2 us early got no tap.             detection, so lags cover -128 to +127.                  symbols early
    R5   minor     Matching the whole PN511 gave the field-sync strobe after    Field sync is found on the first 24 PN511 symbols; the  bench runs workload and preecho, bit-exact
                   the PN511 reached the slicer.                                swap is at n > n_fs and training starts at n_fs + 9.    against the model's training windows (pass)
    R6   serious   Power-up SRAM contents stayed in the datapath (feedback      Every row of DL, TAP and FB has a valid flag cleared by signoff gatesim of partition runs 13, 18, 20 and
@@ -53,10 +53,13 @@ means the covering run has not been made yet; the README lists these.
    P1   serious   With RX stopped or held in reset, a ring write of a feedback A ring write of a feedback tap goes alone by bit mask   bench run rxstop (passes)
                   tap waited for an LMS write that never came.                 in any slot 0 without an LMS write; the DFE advances
                                                                                only in DFE frames.
-   P2   serious   At a tap swap the feedback taps stay set for the old matched Not changed. The acquisition steps now apply only until bench run preecho (0.80 dB, passes); model
-                  filter, so the error rise after a moving pre-echo's swap can a training window has completed, which took the figure  record in runs/
-                  exceed 1 dB.                                                 from 1.19 to 0.80 dB; the feedback taps still start
-                                                                               from the old filter's values.
+   P2   serious   At a tap swap the feedback taps stay set for the old matched Not changed. The acquisition steps now apply only until ``make swap-steps`` (1.71 dB, open) and bench run
+                  filter, so the error rise after a moving pre-echo's swap can a training window has completed (1.19 to 0.80 dB on the preecho (1.08 dB on the model); model records in
+                  exceed 1 dB.                                                 seven-field case), and the main path's known sidelobes  runs/
+                                                                               are taken off the taps, which no longer move at swaps
+                                                                               on an unchanging channel. The feedback taps still start
+                                                                               from the old filter's values, and the field sync
+                                                                               segment's own excess remains.
    P3   serious   An RX reset during capture left a PN511 with a gap in CAP,   The first sample after any drop or RX reset carries a   model/check.py (26 checks); bench run reset_rx
                   giving a false echo, and training ran off its reference.     discontinuity flag that clears segment lock, aborts an  (properties only)
                                                                                armed capture, restarts the fill count and ends

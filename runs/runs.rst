@@ -306,5 +306,4 @@ run signoff/eq_mf_eco.toml -j 4`` in a copy of the patched tree: SIGNOFF PASS,
    ========================== =========== ================================================ ======================
 
 (2) Working tree during the session that wrote the model and RTL, not a commit.
-(3) ``model/swap_steps.py`` of commit ed002b9, with the known-sidelobe table
-set to zero, which is the tap formula before commit 16a789b.
+(3) ``model/swap_steps.py`` of ed002b9, its sidelobe table set to zero as before 16a789b.
