@@ -8,7 +8,7 @@ from types import SimpleNamespace
 
 import numpy as np
 
-from pn511 import PN511_SIGNS
+from pn511 import PN511_SIGNS, PN63_SIGNS
 
 SEGMENT = 832
 SYNC_SIGNS = (1, 0, 0, 1)
@@ -20,7 +20,9 @@ CAPTURE_BEFORE = 151
 CAPTURE_AFTER = 616
 LAGS = 256
 PN_LENGTH = 511
+CURSOR_LAG = 128
 WINDOW_END_LAG = 157
+SIDELOBE_SHIFT = 17
 
 # The end of a load and the restart of capture depend on core cycles, which
 # are not kept here. Both are settled by 1,664 symbols after the field sync
@@ -58,13 +60,17 @@ def rounded(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+# np.clip costs several microseconds on a scalar, which the symbol loop
+# cannot afford, so scalars take min and max
 def saturate(value, width):
     high = (1 << (width - 1)) - 1
-    return np.clip(value, -high - 1, high)
+    if np.ndim(value) == 0:
+        return max(-high - 1, min(high, value))
+    return np.minimum(np.maximum(value, -high - 1), high)
 
 
 def slice_level(z):
-    return np.clip(2 * (z >> 16) + 1, -7, 7)
+    return max(-7, min(7, 2 * (z >> 16) + 1))
 
 
 def mu_fields(mu):
@@ -129,17 +135,49 @@ def average(estimate, h_i, h_q):
     return e_i + ((g_i - e_i) >> 2), e_q + ((g_q - e_q) >> 2)
 
 
-def filter_taps(estimate, lanes):
+def known_sidelobes():
+    """Correlation of the PN511 with the symbols that every field sync segment
+    puts into the capture window (segment sync, PN511, first PN63), as signs,
+    for lags 0 to WINDOW_END_LAG, with the cursor lag set to zero."""
+    known = np.zeros(CAPTURE, dtype=np.int64)
+    start = CAPTURE_BEFORE - FIELD_SYNC_COUNT
+    content = [1, -1, -1, 1] + PN511_SIGNS + PN63_SIGNS
+    known[start:start + len(content)] = content
+    pn = np.array(PN511_SIGNS, dtype=np.int64)
+    table = np.array([pn @ known[lag:lag + PN_LENGTH] for lag in range(WINDOW_END_LAG + 1)], dtype=np.int64)
+    table[CURSOR_LAG] = 0
+    return table
+
+
+SIDELOBES = known_sidelobes()
+
+
+def scaled_taps(estimate, lanes):
+    """Taps before rounding, in units of 2**-21 tap step, as (a_i, a_q), or
+    None for an all-zero window."""
     e_i, e_q = estimate
     lags = WINDOW_END_LAG - np.arange(11 * lanes)
     window_i = e_i[lags]
     window_q = e_q[lags]
     peak = int(max(np.max(np.abs(window_i)), np.max(np.abs(window_q))))
     if peak == 0:
-        return np.zeros(11 * lanes, dtype=np.int64), np.zeros(11 * lanes, dtype=np.int64)
+        return None
     gain = (1 << 21) // peak
-    t_i = np.clip(rounded(31 * gain * window_i, 21), -31, 31)
-    t_q = np.clip(rounded(-31 * gain * window_q, 21), -31, 31)
+
+    # Each known sidelobe of the main path is taken off the in-phase taps at
+    # 1/16 tap step a unit (31/511 within 3%). This is exact while the cursor
+    # lag holds the peak, and keeps the sidelobe at lag 65 off the coring edge.
+    a_i = 31 * gain * window_i - (SIDELOBES[lags] << SIDELOBE_SHIFT)
+    a_q = -31 * gain * window_q
+    return a_i, a_q
+
+
+def filter_taps(estimate, lanes):
+    scaled = scaled_taps(estimate, lanes)
+    if scaled is None:
+        return np.zeros(11 * lanes, dtype=np.int64), np.zeros(11 * lanes, dtype=np.int64)
+    t_i = np.clip(rounded(scaled[0], 21), -31, 31)
+    t_q = np.clip(rounded(scaled[1], 21), -31, 31)
 
     # coring: the estimate's floor rounds to +-1
     t_i[np.abs(t_i) == 1] = 0
@@ -299,7 +337,6 @@ def run(x_i, x_q, discontinuities=(), lanes=10, mu=MU_RESET, dd_enable=True, sna
     e = np.zeros(symbols, dtype=np.int64)
     taken = {}
     wanted = set(int(n) for n in snapshots)
-    ff_taps = np.arange(FF_TAPS)
     row_taps = np.arange(1, FB_ROW_TAPS + 1)
 
     for n in range(symbols):
@@ -309,14 +346,15 @@ def run(x_i, x_q, discontinuities=(), lanes=10, mu=MU_RESET, dd_enable=True, sna
             taken[n] = SimpleNamespace(f_i=f_i.copy(), f_q=f_q.copy(), b=b[1:].copy(), t_i=bank[0], t_q=bank[1])
 
         # feedforward, then its update with e[n-2]
-        yff[n] = saturate(rounded(f_i @ m_i_history[now - ff_taps] - f_q @ m_q_history[now - ff_taps], 13), 17)
+        yff[n] = saturate(rounded(f_i @ m_i_history[now - FF_TAPS + 1:now + 1][::-1]
+                                  - f_q @ m_q_history[now - FF_TAPS + 1:now + 1][::-1], 13), 17)
         if n >= 2 and mode[n - 2] != IDLE:
             shift = shifts[step[n - 2]][0]
-            f_i = saturate(f_i + rounded(e[n - 2] * m_i_history[now - 2 - ff_taps], shift), 16)
-            f_q = saturate(f_q - rounded(e[n - 2] * m_q_history[now - 2 - ff_taps], shift), 16)
+            f_i = saturate(f_i + rounded(e[n - 2] * m_i_history[now - FF_TAPS - 1:now - 1][::-1], shift), 16)
+            f_q = saturate(f_q - rounded(e[n - 2] * m_q_history[now - FF_TAPS - 1:now - 1][::-1], shift), 16)
 
         # partial sum leaves out the nearest tap
-        partial[n] = b[2:] @ d_history[now - np.arange(2, FB_TAPS + 1)]
+        partial[n] = b[2:] @ d_history[now - FB_TAPS:now - 1][::-1]
         nearest[n] = b[1]
 
         # close and slicer
@@ -330,8 +368,10 @@ def run(x_i, x_q, discontinuities=(), lanes=10, mu=MU_RESET, dd_enable=True, sna
         # feedback row n mod 11 with e[n-1], seen from symbol n+1
         if n >= 1 and mode[n - 1] != IDLE:
             shift = shifts[step[n - 1]][1]
-            ks = FB_ROW_TAPS * (n % FB_ROWS) + row_taps
-            b[ks] = saturate(b[ks] - rounded(e[n - 1] * d_history[now - 1 - ks] * 1024, shift), 19)
+            first = FB_ROW_TAPS * (n % FB_ROWS) + 1
+            ks = first + row_taps - 1
+            past = d_history[now - first - FB_ROW_TAPS:now - first][::-1]
+            b[ks] = saturate(b[ks] - rounded(e[n - 1] * past * 1024, shift), 19)
 
     # output flags follow the main path through both cursors
     out_seg = np.zeros(symbols, dtype=bool)
