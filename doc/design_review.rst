@@ -92,6 +92,44 @@ means the covering run has not been made yet; the README lists these.
                   that swap.
    ==== ========= ============================================================ ======================================================= ================================================
 
+Receive ring and ring reset
+---------------------------
+
+The receive ring, the synchronous ring clear and the command registers kept
+through RING_RST_N (rows D6 to D8) were reviewed by a reader who had only the
+requirements and the changed text, with bench simulations of the receive unit
+and of two chips on a ring. No fault was found in the receive unit across
+RX_CLK stops of 40 ns to 3.9 us at any phase and fill, or in the ring under
+RING_RST_N pulses of 0.2 to 15 ns at 15 phases. Every row is a change to the
+text.
+
+.. table::
+
+   ==== ========= ============================================================ ======================================================= ================================================
+   case severity  failing case                                                 fix                                                     test or run
+   ==== ========= ============================================================ ======================================================= ================================================
+   F1   serious   A write accepted 9 to 22 ns before RING_RST_N fell was lost, The request is cut by the clear before it starts, and   review bench of two chips with the delay swept;
+                  while the access outcomes promised that an access under      the controller cannot see the difference; the interface no project test
+                  RING_RST_N completes.                                        now gives the window (three core cycles).
+   F2   minor     The toggle outruns the clear by one core period, not two     Stated in Resets, with the maximum delay on RING_RST_N  review bench with the clear delayed 7.75 ns (a
+                  stages, because the clear acts through one more register.    that bounds the skew between its two synchronizers.     repeat of the last write); none up to 7.5 ns
+   F3   minor     A chip waiting for an access in flight at RING_RST_N held    Stated in Register ring.                                review bench of two chips
+                  RING_DO low, so the chip behind it answered nothing.
+   F4   minor     A completion that arrives in the ring cycle of a rejected    Text corrected.                                         review bench, 14 unit delays
+                  command shows one response later than the text said.
+   F5   minor     An RX soft reset in slot 6 made a bubble although the FIFO   Stated in Symbol frame and the eq_seq port table.       review bench of the receive unit
+                  was not empty in slot 5.
+   F6   minor     A full FIFO popped in the same cycle keeps the arriving      Stated in Receive unit.                                 review bench of the receive unit
+                  sample.
+   F7   minor     The counts of dropped samples and ring edges after a reset   Both counts now say what a late first stage adds.       by reasoning; RTL simulation has no
+                  assume that the first synchronizer stage takes the release                                                           metastability
+                  at once.
+   F8   minor     The port tables missed ring_regs_rst_n, described            Tables and paragraph corrected.                         RTL against the tables, docutils
+                  ring_clear_n wrongly and set two eq_ring rows in the wrong
+                  columns; the crossings paragraph left out the reset
+                  synchronizers.
+   ==== ========= ============================================================ ======================================================= ================================================
+
 Tap-window ECO
 --------------
 

@@ -128,7 +128,7 @@ named. Outputs are registered. These names are used by the chip top.
    fifo_empty     in    1     RX FIFO read side is empty
    seq_slot       out   4     slot number
    seq_start      out   1     high in slot 0
-   seq_pop        out   1     high in slot 6 when a sample is taken from the FIFO
+   seq_pop        out   1     high in slot 6 when the FIFO was not empty in slot 5
    ============== ===== ===== =========================================================
 
 .. table:: eq_rx
@@ -212,11 +212,12 @@ named. Outputs are registered. These names are used by the chip top.
    port                         dir     width  function
    ============================ ======= ====== ==========================================================
    ring_clk, ring_rst_n         in      1      ring domain (after test muxes and synchronizer)
+   ring_regs_rst_n              in      1      RST_N alone in the ring domain (command registers)
    ring_fs, ring_di             in      1
    ring_do                      out     1
    clk                          in      1
    regs_rst_n                   in      1      RST_N synchronized to the core (registers)
-   ring_clear_n                 in      1      RING_RST_N and RST_N as a synchronous clear of the core side
+   ring_clear_n                 in      1      RING_RST_N and RST_N, taken by the core side as a synchronous clear
    core_rst_n                   in      1      core datapath reset, to answer for units in reset
    rx_soft_reset,               out     1      CTRL bits
    core_soft_reset,
@@ -227,10 +228,10 @@ named. Outputs are registered. These names are used by the chip top.
    trained, est_busy
    overflow_event               in      1      from eq_rx
    disc_event                   in      1      smp_valid and smp_disc
-   dreg_*  out, in  bus  master toward  eq_dfe
+   dreg_*                       out, in bus    master toward eq_dfe
    mreg_*                       out, in bus    master toward eq_mf (arbitrated)
    chest_req, chest_we,         in      1, 1,  master port for eq_chest
-   chest_addr, chest_wdata  in  12, 16
+   chest_addr, chest_wdata      in      12, 16
    chest_ack                    out     1
    lock, alarm                  out     1      to the pads
    ============================ ======= ====== ==========================================================
@@ -250,10 +251,14 @@ named. Outputs are registered. These names are used by the chip top.
    fifo_rst_n                        out   RST_N and no soft reset, core domain (FIFO read side)
    rx_rst_n                          out   RST_N and no soft reset, RX domain
    ring_rst_n                        out   RST_N and RING_RST_N, ring domain
-   ring_clear_n                      out   RST_N and RING_RST_N, core domain, asserted and released on CORE_CLK
+   ring_regs_rst_n                   out   RST_N, ring domain
+   ring_clear_n                      out   RST_N and RING_RST_N, core domain, through eq_sync after the core's ring reset synchronizer
    ================================= ===== ================================================================
 
-In TEST_MODE every reset output is RST_N itself.
+In TEST_MODE every reset output except ring_clear_n is RST_N itself.
+ring_clear_n is a register output in every mode: RST_N clears it at once,
+RING_RST_N only through its synchronizer, and both are released two core
+edges after the core's ring reset synchronizer.
 
 Register ring
 -------------
@@ -295,13 +300,21 @@ A command is accepted when no access is in flight, and completes in the core
 domain. The response loaded at each RING_FS edge describes the last accepted
 command, so a controller polls with words whose VALID is 0 until DONE is set.
 The response loaded at the edge that accepts a command already describes that
-command, with DONE clear. A command that arrives while an access is in flight,
-including one in the ring cycle in which the completion arrives, is dropped
-and REJECTED is set in the next response, and that completion shows in the
-next response too. Command bit 29 is ignored. After RING_RST_N or RST_N the
-response is all zero. A command is accepted only if its first bit is shifted
-on the fifth RING_CLK rising edge after RING_RST_N or RST_N rises, or later,
-and only once an access in flight at RING_RST_N has completed.
+command, with DONE clear. A command that arrives while an access is in flight
+is dropped and REJECTED is set in the next response. If that happens in the
+ring cycle in which the completion arrives, the completion shows in the
+response after that one. Command bit 29 is ignored.
+
+After RING_RST_N or RST_N the response is all zero. A command is accepted only
+if its first bit is shifted on the fifth RING_CLK rising edge after RING_RST_N
+or RST_N rises, or later, and only once an access in flight at RING_RST_N has
+completed. From the sixth edge on it is always accepted when no access is in
+flight (the fifth can be lost when a reset synchronizer's first stage samples
+the release late). A command accepted less than three core cycles (22 ns)
+before RING_RST_N falls may be dropped unrun, and its response is lost like
+any other. Until an access in flight at RING_RST_N has completed, the chip
+holds RING_DO low and takes nothing from RING_DI, so the chips after it in a
+chain receive zeros and answer no command.
 
 Register map
 ------------
@@ -403,7 +416,8 @@ meets other traffic on one address or resource are these.
    access to eq_dfe or eq_mf under core soft reset  answered by the decoder: reads return zero, writes are dropped
    command during RING_RST_N or RST_N               not accepted; the response after reset is zero
    RING_RST_N during an access                      the access completes in the core, its response is lost, and no new
-                                                    access starts from the reset
+                                                    access starts from the reset; a command accepted less than three core
+                                                    cycles before RING_RST_N falls may not start
    ================================================ ========================================================================
 
 Tap window (ECO)

@@ -65,7 +65,8 @@ Symbol frame
 
 ``eq_seq`` counts slots 0 to 11 of every frame on CORE_CLK. In slot 6 it pops
 the RX FIFO if the FIFO was not empty in slot 5, and the next frame is then a
-symbol frame that carries the popped sample. Otherwise the next frame is a
+symbol frame that carries the popped sample, unless a reset of the FIFO in
+slot 6 leaves nothing to pop. Otherwise the next frame is a
 bubble. A sample
 is presented to the core with its flags from slot 0 to slot 11 of its symbol
 frame.
@@ -148,8 +149,8 @@ following falling edge. The pair is written into a four-entry ring on the next
 rising edge, and the ring's write pointer crosses to CORE_CLK in Gray code. The
 core side takes each new pair one cycle after the synchronized pointer shows
 it and writes it into an 8-entry FIFO, whose entries hold I, Q and a
-discontinuity flag. When the FIFO is full, the sample is dropped and the
-sticky status bit RX_OVERFLOW is set. The next sample written after a drop, or
+discontinuity flag. When the FIFO is full and not popped in the same cycle,
+the sample is dropped and the sticky status bit RX_OVERFLOW is set. The next sample written after a drop, or
 the first after a reset of the FIFO, carries the discontinuity flag.
 
 RX_CLK stops whenever the demodulator has no symbols, so the RX_CLK side takes
@@ -530,12 +531,13 @@ Clocks and modes
    ========== ================== =========================== ======================================
 
 RX_CLK and RING_CLK are asynchronous to CORE_CLK. Every crossing uses
-``eq_sync`` (two flip-flops), the receive ring's Gray-coded pointer, or the
-toggle handshake of the ring. In ``shift`` mode TEST_MODE is high, and the test clock muxes
-(``eq_clk_mux``) put the RX, ring and output registers on CORE_CLK, which runs
-at 20 MHz. Clock gates (``eq_clk_gate``, sg13g2_slgcp_1) gate registers that
-change once a symbol or only during estimation. Their test enable is
-SCAN_EN.
+``eq_sync`` (two flip-flops), the receive ring's Gray-coded pointer, the toggle
+handshake of the ring, or, for RST_N, RING_RST_N and the CTRL soft resets, an
+``eq_reset_sync`` in each domain. In ``shift`` mode TEST_MODE is high, and the
+test clock muxes (``eq_clk_mux``) put the RX, ring and output registers on
+CORE_CLK, which runs at 20 MHz. Clock gates (``eq_clk_gate``, sg13g2_slgcp_1)
+gate registers that change once a symbol or only during estimation. Their test
+enable is SCAN_EN.
 
 Resets
 ------
@@ -549,8 +551,8 @@ released through a two-stage synchronizer in its own domain.
    reset                  clears                                        keeps
    ====================== ============================================= =============================================
    RST_N                  every register, every row valid flag          nothing
-   RING_RST_N             ring shift register and frame state, the      registers, taps, datapath
-                          core side of the ring handshake
+   RING_RST_N             ring shift register and frame state, the      registers, taps, datapath, the ring's
+                          core side of the ring handshake               command registers
    RX soft reset (CTRL)   RX capture, FIFO pointers on both sides       core datapath, taps, registers
    core soft reset (CTRL) eq_seq, eq_rx (both sides), eq_mf,            control and status registers except
                           eq_chest, eq_dfe, eq_out, FIFO pointers,      MF_WIN_FIRST and MF_WIN_LAST (ECO), ring
@@ -565,7 +567,8 @@ returns to their reset values (0 and 109).
 After its release the RX side drops the samples of the first three RX_CLK
 periods, while the release passes its synchronizer and the ring's writes wait
 two more rising edges, so the first sample accepted is the one sent in the
-fourth period. A reset of the RX FIFO clears the ring and the FIFO on both
+fourth period (the fifth when the release meets an RX_CLK edge and the first
+synchronizer stage takes it late). A reset of the RX FIFO clears the ring and the FIFO on both
 sides. It is asserted on both sides and released by each side's synchronizer,
 and the core side leaves reset first. The first sample written afterwards
 carries the discontinuity flag.
@@ -582,8 +585,11 @@ already started complete, then clears its toggle state, and reports its reset
 back to the ring domain, which stays in reset until that report arrives. The
 request toggle passes through two more stages than the clear, and the clear
 also clears those stages, so a toggle that changes because of RING_RST_N never
-starts an access, however short the reset pulse. In TEST_MODE RING_RST_N is
-masked as the soft resets are.
+starts an access, however short the reset pulse. The clear acts through one
+more register than the toggle's last stage, so this holds while RING_RST_N
+reaches the ring and core reset synchronizers within one core period of each
+other, which the maximum delay on RING_RST_N bounds. In TEST_MODE RING_RST_N
+is masked as the soft resets are.
 
 In TEST_MODE every domain reset and the partition's ``rst_n`` come straight
 from RST_N, and the soft resets are masked, so no scanned register drives a
