@@ -53,10 +53,25 @@ module savaii_eq_tb;
   localparam int ESTIMATE_FRAMES = 620;
   localparam int PROBE_FIELD = 2 * SEGMENT;
   localparam int PROBE_LEVEL = 16;
+  localparam int SIDELOBE_SHIFT = 17;
   localparam int OVERFLOW_BURST = 80;
   localparam int RESTART_SAMPLES = 40;
   localparam int FULL_BURST_FIRST = 8;
   localparam int FULL_BURST_LAST = 40;
+
+  // known sidelobe S[157 - k] by tap k, one lane a line
+  localparam int SIDELOBE [MF_TAPS] = '{
+    -9,  -1,   3,   3,   7,  -5,   7,  -5,  -3,   3, -13,
+    -7,   5,  -5,  -5,  -5,  -5,  -3, -11,  -7,  -9,  -3,
+    -5,  -5,   1,   5,   1,  -1,  -3,   0,  -3,  -1,   1,
+     1,   0,  -1,  -2,   1,  -8,  -5,  -6,  -7,  -8,  -7,
+    -4,  -3,  -2,  -1,  -8,   1,   6,  -3,   6,  -3,   4,
+     1,   6,   1,   2,   5,   2, -13,   0,   7,   2,  -7,
+    -2,   7,   0,  -1,  -2,  -3,   4,   5,   6,  -1,   4,
+     5,   2,   1,  -4,  -3,   2,  -7, -10, -15,  -2,   3,
+   -10,   1,   4,  -3, -22,   3,   2,  -5,  12,   1,   2,
+     1,   2,  -7,  10,  -3,  10,  -7,  -2,  11,   6,  11
+  };
 
   localparam int SEG_LOCK = 0;
   localparam int LIVE_VALID = 1;
@@ -412,7 +427,7 @@ module savaii_eq_tb;
     end
   endtask
 
-  // the estimate of the first field after reset, normalized, conjugated and cored
+  // the estimate of the first field after reset, normalized, conjugated, less the known sidelobe and cored
   function automatic void expected_taps(int field_sync);
     longint h_i;
     longint h_q;
@@ -441,7 +456,7 @@ module savaii_eq_tb;
     end
     gain = peak > 0 ? (longint'(1) << 21) / longint'(peak) : 0;
     for (int tap = 0; tap < MF_TAPS; tap++) begin
-      scaled = (31 * gain * e_i[tap] + (longint'(1) << 20)) >>> 21;
+      scaled = (31 * gain * e_i[tap] - (longint'(SIDELOBE[tap]) <<< SIDELOBE_SHIFT) + (longint'(1) << 20)) >>> 21;
       t_i = int'(scaled > 31 ? 31 : scaled < -31 ? -31 : scaled);
       scaled = (-31 * gain * e_q[tap] + (longint'(1) << 20)) >>> 21;
       t_q = int'(scaled > 31 ? 31 : scaled < -31 ? -31 : scaled);
