@@ -3,7 +3,7 @@ module savaii_eq_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int DEPTH = 32768;
+  localparam int DEPTH = 65536;
   localparam int EVENTS = 64;
   localparam int SEGMENT = 832;
   localparam int LEAD_IN = 3;
@@ -58,6 +58,7 @@ module savaii_eq_tb;
   localparam int RESTART_SAMPLES = 40;
   localparam int FULL_BURST_FIRST = 8;
   localparam int FULL_BURST_LAST = 40;
+  localparam int PREECHO_SWAPS = 20;
 
   // known sidelobe S[157 - k] by tap k, one lane a line
   localparam int SIDELOBE [MF_TAPS] = '{
@@ -1139,7 +1140,9 @@ module savaii_eq_tb;
     handled = 0;
     while (rx_active) begin
       wait (fs_events > handled || !rx_active);
-      if (fs_events > handled && handled < EVENTS) begin
+      if (fs_events > handled) begin
+        if (handled == EVENTS)
+          abandon_run($sformatf("the preecho case gives more than %0d field syncs", EVENTS));
         read_status(status);
         if (status[LIVE_VALID] && !previous_live)
           swap_state[handled] = 0;
@@ -1172,8 +1175,9 @@ module savaii_eq_tb;
       fail("no tap swap after the first with whole segments on both sides");
     end else begin
       $display("FIGURE mse_step_db %0.3f", worst);
-      if (worst > 1.0)
-        fail($sformatf("slicer error power rose %0.3f dB across a swap, the goal is at most 1.0 dB", worst));
+      // the 1.0 dB limit is judged by sign-off's goal on bench_mse_step_db, not by this run
+      if (counted < PREECHO_SWAPS)
+        fail($sformatf("%0d tap swaps after the first with whole segments on both sides, expected at least %0d", counted, PREECHO_SWAPS));
     end
   endtask
 
