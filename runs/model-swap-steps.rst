@@ -97,8 +97,17 @@ the worst swap, which is set by swaps that move no tap: with the taps frozen
 after the first estimate the worst swap was still 1.43 dB. The sidelobe term
 alone was kept.
 
+The bench
+---------
+
+The RTL takes the term off from commit 05ad7d3, and the chip bench holds the
+22-field case from commit 1b805ff. There ``signoff run --only design,bench``
+passed all ten runs and printed ``FIGURE mse_step_db 1.081``, the model's
+figure, at the same 20 swaps. The preecho run took 11 to 13 s of the bench's
+33 to 41 s.
+
 Not checked
 -----------
 
-The RTL does not yet take off the sidelobe term, and the testbench holds
-32,768 samples a case, so the bench was not run on the new cases.
+Real VSB quadrature rails (the model's is a short FIR of half the Hilbert
+amplitude) and channels beyond the model's verification set.
