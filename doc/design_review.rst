@@ -21,8 +21,10 @@ means the covering run has not been made yet; the README lists these.
    R3   serious   The sample reached the delay-line write register after slot  The FIFO is popped in slot 6 of the frame before, and   bench runs workload (full rate) and bubbles (RX
                   11 had read row n, so lane 0 used a stale sample.            the specification gives each unit's slot offset.        idle frames), bit-exact, in signoff bench of
                                                                                                                                        partition run 13 (pass)
-   R4   serious   A capture window inside the field sync segment covered lags  CAP is a circular buffer frozen 616 samples after       bench run preecho with pre-echoes 16 to 37
-                  -4 to +251, so a pre-echo 2 us early got no tap.             detection, so lags cover -128 to +127.                  symbols early
+   R4   serious   A capture window inside the field sync segment covered lags  CAP is a circular buffer frozen 616 samples after       bench run preecho, a pre-echo 17 to 38 symbols
+                  -4 to +251, so a pre-echo 2 us early got no tap.             detection, so lags cover -128 to +127.                  early that holds a tap in the first three banks
+                                                                                                                                       only; a static pre-echo 22 symbols early holds
+                                                                                                                                       a tap in every bank (model)
    R5   minor     Matching the whole PN511 gave the field-sync strobe after    Field sync is found on the first 24 PN511 symbols; the  bench runs workload and preecho, bit-exact
                   the PN511 reached the slicer.                                swap is at n > n_fs and training starts at n_fs + 9.    against the model's training windows (pass)
    R6   serious   Power-up SRAM contents stayed in the datapath (feedback      Every row of DL, TAP and FB has a valid flag cleared by signoff gatesim of partition runs 13, 18, 20 and
@@ -56,8 +58,8 @@ means the covering run has not been made yet; the README lists these.
    P2   serious   At a tap swap the feedback taps stay set for the old matched Not changed. The acquisition steps now apply only until ``make swap-steps`` (1.71 dB, open) and bench run
                   filter, so the error rise after a moving pre-echo's swap can a training window has completed (1.19 to 0.80 dB on the preecho (1.08 dB on the model); model records in
                   exceed 1 dB.                                                 seven-field case), and the main path's known sidelobes  runs/
-                                                                               are taken off the taps, which no longer move at swaps
-                                                                               on an unchanging channel. The feedback taps still start
+                                                                               are taken off the taps, so that tap 92 no longer moves
+                                                                               at swaps. The feedback taps still start
                                                                                from the old filter's values, and the field sync
                                                                                segment's own excess remains.
    P3   serious   An RX reset during capture left a PN511 with a gap in CAP,   The first sample after any drop or RX reset carries a   model/check.py (26 checks); bench run reset_rx
@@ -128,6 +130,45 @@ text.
                   ring_clear_n wrongly and set two eq_ring rows in the wrong
                   columns; the crossings paragraph left out the reset
                   synchronizers.
+   ==== ========= ============================================================ ======================================================= ================================================
+
+Known-sidelobe term and the slicer error check
+----------------------------------------------
+
+The estimator's known-sidelobe term, the 22-field preecho case and the model's
+swap-step check (rows R4 and P2) were reviewed by a reader who had only the
+requirements and the changed text, with model runs and an Icarus bench of the
+tap computation. The table S, its RTL (11 bench cases against the formula,
+P = 0 and clamping included), the floor explanation and the field spacings
+held up.
+
+.. table::
+
+   ==== ========= ============================================================ ======================================================= ================================================
+   case severity  failing case                                                 fix                                                     test or run
+   ==== ========= ============================================================ ======================================================= ================================================
+   G1   serious   A real pre-echo of 0.05 to 0.2 moving between 1 and 3        None within the structure: the feedforward taps adapt   model runs of the review; open, not in make
+                  symbols early raised the slicer error by 2.5 to 10 dB at     over thousands of symbols. Limits of the structure now  swap-steps
+                  each swap (model, 22 fields, 30 dB).                         states it, and the slicer error limit is promised for
+                                                                               pre-echoes 10 to 40 symbols early.
+   G2   serious   mse_step_db is taken only at swaps, and a near pre-echo      As G1; far pre-echoes moved in mid-field raised it by   model runs of the review; open
+                  moved in mid-field raised the slicer error by up to 8.2 dB   0.64 dB at most, which Limits of the structure now
+                  at the move while the swaps read below 0.                    gives.
+   G3   serious   The text said the known-sidelobe term keeps the taps of an   Text corrected to the main path's in-phase sidelobes.   model runs of the review
+                  unchanging channel still, but quadrature taps on rounding
+                  edges (1.525 in the workload channel) still moved at a few
+                  swaps.
+   G4   serious   The step figures rest on the model's quadrature rail at half Stated in Limits of the structure; the cases keep the   model runs of the review; open
+                  the Hilbert amplitude; with the full amplitude data segments stand-in, so the chip's slicer error on a real signal
+                  carry about 3.5 times the slicer error and the field sync    is not measured.
+                  excess averages -0.2 dB.
+   G5   minor     S/16 is 3.02% above 31 S/511, not within 3%.                 Text corrected.                                         arithmetic
+   G6   minor     The PN63 that S depends on was not defined.                  Defined beside the PN511.                               S recomputed independently, 110 of 110 entries
+                                                                                                                                       equal
+   G7   minor     Row R4's covering run holds a pre-echo tap in three banks    Row corrected.                                          model
+                  only, and the pre-echo runs 17 to 38 symbols early.
+   G8   minor     The swap-step record named tap 54 for the 1.08 dB swap of    Record corrected.                                       model
+                  the long case; it is tap 46 of the quadrature rail.
    ==== ========= ============================================================ ======================================================= ================================================
 
 Tap-window ECO

@@ -187,7 +187,9 @@ the PN511 starts at n_fs - 23 and its segment at n_fs - 27.
 
 The PN511 comes from the generator x^9 + x^7 + x^6 + x^4 + x^3 + x + 1 loaded
 with 010000000, as in ATSC A/53 Part 2, section 5.3. Bit 1 is sent as +5 and
-bit 0 as -5. ``model/pn511.py`` lists the sequence.
+bit 0 as -5. The PN63 that follows it comes from x^6 + x + 1 loaded with
+100111, in the same shift register form (stages X1 to X6, output from the
+last, which is fed back into X1). ``model/pn511.py`` lists both sequences.
 
 Matched filter (eq_mf)
 ----------------------
@@ -307,8 +309,8 @@ sync segment puts into window sample i, counted as signs: the segment sync at
 
 The middle PN63, whose sign alternates between fields, starts at sample 702
 and reaches no lag of the window. While the main path holds the peak P, its
-sidelobe at lag l is 31 S[l] / 511 tap steps, and S[l] / 16 is within 3% of
-that. Without the term, the sidelobe at lag 65 (-1.33 tap steps, mostly the
+sidelobe at lag l is 31 S[l] / 511 tap steps, and S[l] / 16 is about 3%
+more. Without the term, the sidelobe at lag 65 (-1.33 tap steps, mostly the
 PN511's aperiodic autocorrelation at shift 63) lies on the coring edge, and
 tap 92 moves between 0 and -2 from one estimate to the next in every channel.
 S takes 6 bits and is a constant of the tap index, so the estimator can add
@@ -491,9 +493,19 @@ tracking step. The segment after a swap therefore carries the whole change. A
 tap that moves by 2 (the smallest move past coring) behind the cursor adds
 ISI of about (2/31)^2 of the symbol power, some 90 units squared at the soft
 output's scale, which is several dB at 30 dB SNR. The known-sidelobe term of
-the estimator keeps the taps of an unchanging channel still. Taps still move
-when a component of the estimate crosses a rounding edge, as the image of a
-moving pre-echo in the first estimate decays over the following fields.
+the estimator keeps the main path's in-phase sidelobes off the coring edge.
+Taps still move when another component of the estimate lies on a rounding
+edge (in the model's near-echo channels a quadrature tap at 1.5 moves at a few
+swaps of 22), and when the image of a moving pre-echo in the first estimate
+decays over the following fields.
+
+A pre-echo that moves within about 8 symbols of the main path is not
+followed. The feedforward taps adapt over thousands of symbols, so in the
+model a real pre-echo of 0.05 to 0.2 moving between 1 and 3 symbols early
+raises the slicer error by 2.5 to 10 dB at each move, whether or not a swap
+goes with it, against 0.55 dB held still. The slicer error limit is therefore
+promised for pre-echoes from about 10 to 40 symbols early, where a move away
+from a swap raised it by at most 0.64 dB in the model.
 
 A field sync segment carries more slicer error than a data segment even when
 no tap moves. Its symbols are all +5 or -5, so the residual ISI that the
@@ -505,6 +517,14 @@ data segment before it, and P varies from segment to segment by about 0.3 dB
 (one standard deviation). ``mse_step_db`` takes P_after from the field sync
 segment, so it exceeds the requirement's 1 dB at about one swap in ten over
 the model's verification channels with no tap moving at all.
+
+These figures rest on the model's quadrature rail, a short antisymmetric FIR
+of about half the Hilbert transform's amplitude (``model/channel.py``). With a
+rail of the full amplitude the model's slicer error in data segments is about
+3.5 times larger at 30 dB SNR, most of it ISI 14 to 18 symbols ahead of the
+cursor, and the field sync segment's excess at swaps that move no tap falls to
+-0.2 dB on average. The chip's slicer error on a real 8-VSB signal is
+therefore not measured by these cases.
 
 Output unit (eq_out)
 --------------------

@@ -55,7 +55,7 @@ zero table.
    preecho case, mse_step_db (20 swaps)   1.67 dB              1.08 dB
    ====================================== ==================== ====================
 
-The long preecho case gives 1.08 dB at its third counted swap, where tap 54
+The long preecho case gives 1.08 dB at its third counted swap, where tap 46
 of the quadrature rail goes from 2 to 0 as the pre-echo's image in the first
 estimate fades, and 0.97 dB at most at the other 19, which move no tap. The
 seven-field case that it replaced gave 1.06 dB with the term against
