@@ -192,7 +192,8 @@ Open items, each also in signoff/pending or runs/ where it applies:
 ## RTL freeze
 
 The RTL is frozen at commit 5cda415. Later RTL changes need a reason from a
-report, a review finding or a failing test. At freeze the levels synthesize
+report, a review finding or a failing test; the last are those of commits
+d5b94fb, 2113662 and 05ad7d3 (see Status). At freeze the levels synthesize
 as follows (Yosys and ABC, slow corner Liberty, `make synth`).
 
 | level | cells | standard-cell area | macro area |
@@ -256,6 +257,7 @@ two unit simulations.
 | `make sram-read-slack-eq_mf`, `make sram-read-slack-savaii_eq` | slow-corner slack of every SRAM read path, on a sign-off run's layout and parasitics |
 | `make equiv-dfe-update` | proof of the DFE tap-update registers against the RTL on the chip's synthesized netlist |
 | `make reset-sim` | four-state reset simulation of the chip's RTL |
+| `make swap-steps` | the slicer error step at every tap swap after the first, bit-exact model over the verification channels (78 runs) |
 | `make unit-sim` (`unit-sim-mf`, `unit-sim-ring`) | Icarus unit simulations: the bank swap at the partition's ports, cycle by cycle, and three copies of the ring unit with RING_RST_N before, after and split across each core edge after a command |
 | `make picture`, `make picture-eq_mf`, `make density-picture` | the layout pictures and the DFE channel's density map (`DENSITY_MARK_FILE=runs/run35_worst_path.txt` marks run 35's worst path) |
 | `make fill-eq_mf` | the partition's own metal, Activ and GatPoly fill of its GDS |
