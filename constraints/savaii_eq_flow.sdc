@@ -11,6 +11,14 @@ source constraints/savaii_eq_func.sdc
 # no meaning, so the flow does not repair those paths.
 set_false_path -from [get_ports SCAN_EN] -to [get_clocks {RX_CLK RING_CLK OUT_LAUNCH}]
 
+# scan inputs into core registers
+# RX_D reaches a CORE_CLK register only through a scan data pin, where a chain
+# whose band holds no receive register starts on a core register. With
+# SCAN_EN free, the flow would time that as an RX_CLK crossing of 7.27 ns
+# behind the 17.5 ns input delay, 16 ns short, and spend its repair on it.
+# Sign-off times the scan inputs in shift mode and cuts them in functional mode.
+set_false_path -setup -from [get_ports {RX_D[*]}] -to [get_clocks CORE_CLK]
+
 # outputs against the forwarded clock, setup
 # The flow loads the slow and the fast corner in one session, and the
 # forwarded clock's latency then mixes them: after the chip's clock tree
