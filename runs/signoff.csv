@@ -1,5 +1,5 @@
 name,figure,value
-eq_mf,bench_mse_step_db,0.799
+eq_mf,bench_mse_step_db,1.081
 eq_mf,bench_msym_per_s,11.4
 eq_mf,cell_area_um2,443681
 eq_mf,core_area_um2,1.27832e+06
@@ -13,7 +13,7 @@ eq_mf,setup_slack_ns,0.199099
 eq_mf,synth_cells,28690
 eq_mf,timed_endpoints,16344
 eq_mf,wire_length_um,2.19723e+06
-eq_mf_eco,bench_mse_step_db,0.799
+eq_mf_eco,bench_mse_step_db,1.081
 eq_mf_eco,bench_msym_per_s,11.4
 eq_mf_eco,cell_area_um2,449617
 eq_mf_eco,core_area_um2,1.27832e+06
@@ -27,7 +27,7 @@ eq_mf_eco,setup_slack_ns,0.159956
 eq_mf_eco,synth_cells,28828
 eq_mf_eco,timed_endpoints,16500
 eq_mf_eco,wire_length_um,2.24811e+06
-savaii_eq,bench_mse_step_db,0.799
+savaii_eq,bench_mse_step_db,1.081
 savaii_eq,bench_msym_per_s,11.4
 savaii_eq,cell_area_um2,604310
 savaii_eq,core_area_um2,2.85323e+06
@@ -42,7 +42,7 @@ savaii_eq,setup_slack_ns,0.095585
 savaii_eq,synth_cells,36222
 savaii_eq,timed_endpoints,29863
 savaii_eq,wire_length_um,3.36423e+06
-savaii_eq_eco,bench_mse_step_db,0.799
+savaii_eq_eco,bench_mse_step_db,1.081
 savaii_eq_eco,bench_msym_per_s,11.4
 savaii_eq_eco,cell_area_um2,604310
 savaii_eq_eco,core_area_um2,2.85323e+06
