@@ -125,6 +125,11 @@ Runs
    60   savaii_eq global route     7c143fc   -0.922 ns  -171.3 ns  -3.569 ns  n/a      n/a   n/a          closure (43)
    60   savaii_eq routed clock     7c143fc   -6.004 ns  -1386.9 ns n/a        n/a      n/a   n/a          closure (43)
    60e  eq_mf     ECO, sign-off    (44)      +0.141 ns  0          +0.018 ns  0        0     n/a          closure (43)
+   61   eq_mf     routed, sign-off (45)      +0.273 ns  0          +0.072 ns  0        0     n/a          closure (45)
+   61   savaii_eq placement        (45)      -4.240 ns  -110.4 ns  n/a        n/a      n/a   75%          closure (45)
+   61   savaii_eq clock tree       (45)      -5.559 ns  -288.4 ns  -2.349 ns  n/a      n/a   n/a          closure (45)
+   61   savaii_eq global route     (45)      -5.983 ns  -994.7 ns  n/a        1638     n/a   n/a          closure (45)
+   61f  savaii_eq global place     (46)      n/a        n/a        n/a        n/a      n/a   n/a          closure (45)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -287,6 +292,15 @@ limit").
 the ECO's finishing chain from 5_2_route_drt with 6 threads, then ``signoff
 run signoff/eq_mf_eco.toml -j 4`` in a copy of the patched tree: SIGNOFF PASS,
 29 checks (same record).
+(45) ``make signoff`` from a clean clone of commit afc63ac with an empty
+build folder, started at 07:09, the clone advanced to commit 8048992 before
+the chip's synthesis (the partition's keys unchanged); the chip stopped by
+hand in the global route's repair, the eq_mf sign-off run again by hand after
+runs/signoff.csv took the new bench figure. The chip's rows are its repair
+lines (setup, then hold at fast) and the global route's overflow
+(closure, "Run 61: the four defects' RTL, with the padded tree off again").
+(46) Run 61's chip with a global-placement fence for the receive unit; GPL-0305
+(same record).
 
 .. table:: Model and bench runs
 

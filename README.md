@@ -28,93 +28,99 @@ and 38, taken from sign-off's setup report.
 
 ## Status
 
-The partition and its tap-window ECO are **signed off** (SIGNOFF PASS). The
-chip and the chip-level ECO end **SIGNOFF OPEN**: every check passed but
-two, and those two are 'tool:' rows in signoff/pending, where the check
-cannot judge this design and a project check stands in. So the chip levels
-are not signed off by the command; nothing else is open there. The RTL is
-frozen. One project target is missed: the chip's clock skew at registers
-(1.502 ns at slow against the specification's 0.4 ns), listed in
-signoff/pending.
+The RTL has changed since the chip was last laid out and signed off. Four
+defects were mended, each shown first by a test that failed on the old RTL
+and passes now (runs/swap-fifo-ring.rst, runs/model-swap-steps.rst):
 
-All figures below come from run 57: `make signoff` from a clean clone of
-commit 8119511 with an empty build folder, `NUM_CORES` fixed per item by
-mk/signoff.mk, run through from 03:18 to 06:44 without a stop
-(runs/closure.rst, "Margins after the last passes, trial run 56 and run
-57"). Later commits change the records and pictures, and commit 2767dcf
-changes the design and the chip's flow: the padded chip clock tree of trial
-runs 58 to 58c is on in the default flow, the DFE's update product selects
-its sample with a register of its own (an RTL change, the record of trial
-run 58 being its reason), and the shift-mode test clock stage takes a
-lagging mux's test input from an earlier net. Run 59 of that commit
-was stopped in the chip's routed load and slew repair, whose resized cells
-overlapped their neighbours; commit 28ce5bb legalizes them. Run 60, `make
-signoff` from a clean clone of commit 7c143fc, signed off the partition
-(setup +0.318 ns, hold +0.036 ns) and passed that repair at the chip in 11
-minutes, but its partition ECO failed on one load (u_window.window_first[2],
-304.1 fF against 300 fF; commit 81fda99 upsizes such a driver, and trial run
-60e of it signed the ECO off), and its chip's routed setup repair started at
--6.004 ns behind one padding buffer of the routed padding session that was
-placed beyond its load and drives 0.55 pF. Run 60 was not completed
-(runs/closure.rst, "Run 60 and trial run 60e: the resized cells legalized,
-and a register over its load limit"). So the chip's figures below are those
-of commit 8119511's flow and RTL; the chip of the current default flow has
-no sign-off figures yet.
+- a second ready mark made in the cycle of a bank swap was lost
+  (commit d5b94fb; `make unit-sim-mf`, 8 of 42 cases failed before);
+- after an overflow and an RX_CLK stop the receive FIFO dropped the first
+  sample of the restart, because its write side judged fullness against a
+  read pointer synchronized before the stop (commit d5b94fb; the bench's
+  rxstop run);
+- RING_RST_N on the core edge that starts an access could leave the ring
+  unanswered until RST_N or run a partly loaded command (commits d5b94fb and
+  2113662; `make unit-sim-ring`, 26 of 61 runs failed before);
+- taps toggled across the coring edge between estimates, most of all the
+  main path's PN511 sidelobe at lag 65 (commit 05ad7d3, the known-sidelobe
+  term of the tap formula).
 
-- The partition `eq_mf` ends **SIGNOFF PASS** (29 checks passed): setup
-  +0.199 ns, hold +0.040 ns, power 72.75 mW. Its register skew is 0.293 ns
-  at slow and 0.259 ns at fast, within the specification's 0.4 ns (`make
-  check-targets-eq_mf` passed).
-- The tap-window ECO on it added 421 cells, resized one, moved none and
-  rerouted 896 nets (sign-off's figures), kept outline, pins, macros, grid and
-  LEF, and its sign-off ends **SIGNOFF PASS** (29 checks): setup +0.160 ns,
-  hold +0.052 ns.
-- The chip `savaii_eq` ends **SIGNOFF OPEN** (29 checks passed, DRC, LVS,
-  antennas, IR drop, power, electrical, slack, levels, crossings, equiv,
-  record and gate-level simulation among them; open rtl and routing under
-  their 'tool:' rows): setup +0.096 ns at slow, hold +0.018 ns (shift mode
-  at fast), +0.057 ns in the functional mode at fast.
-- The chip-level ECO keeps the chip's database whole and reads the ECO
-  partition's views; it ends **SIGNOFF OPEN** on the same two 'tool:' rows,
-  with the same timing.
-- Own checks in the same run: flat timing, scan shift on the routed
-  netlists, the four-state reset simulation, SRAM read slack at both levels,
-  the DFE update equivalence, the pad list and ring map, and the signal
-  layers passed; check-targets passed at eq_mf and failed at the chip on
-  clock skew alone (listed in signoff/pending).
-- `make handoff` wrote the 44 views of all four levels with a manifest
-  naming commit 8119511.
+On this RTL the RTL-level checks pass at both levels: the ten bench runs,
+coverage and mutants (`bash .ci/run`), the two unit simulations and the
+four-state reset simulation.
 
-**Release 1.0** is marked at commit 8119511, whose figures this README
-gives. `signoff run --release` passed on run 57's build at eq_mf and, from
-the patched tree, at eq_mf_eco (29 checks each). It was not run at the chip
-or the chip-level ECO: the release bars allow nothing open, and their two
-'tool:' rows are open. Earlier marks: 92c60e5 (run 38, the partition and
-its ECO), 2262e85 (run 35) and 242797f (the partition alone).
+The slicer error limit is **missed** and listed in signoff/pending: the
+bench's 22-field preecho case reads 1.081 dB (RTL and model agree at all 20
+swaps), and the model's sweep over 78 runs (`make swap-steps`) 1.71 dB,
+against 1.0 dB. The sidelobe term took the sweep from 5.53 dB; what remains is
+the field sync segment's own excess over a data segment (about 0.65 dB on
+average at swaps that move no tap) and the segment-to-segment spread
+(specification, Limits of the structure, which also states what the
+verification channels leave out).
 
-| target | specification | measured, run 57 (commit 8119511) |
+Run 61 built and signed off this RTL's partition: `eq_mf` ends **SIGNOFF
+PASS** (29 checks), and the partition's targets pass. Its chip did not reach
+routing: global routing left an overflow of 1,638 and the setup repairs
+stopped at -5.98 ns, mostly on the field sync detector, whose logic the
+placer spread from the west strip across the north of the core. The run and
+what is known of the cause are in runs/closure.rst ("Run 61: the four
+defects' RTL, with the padded tree off again"). So the chip and the
+chip-level ECO of the current RTL have **no sign-off**. The chip figures
+below are run 57's (commit 8119511), the last chip that was signed off, of
+the RTL before these changes and before commit 2767dcf's update-product
+select register.
+
+Run 57 was `make signoff` from a clean clone of commit 8119511 with an empty
+build folder (runs/closure.rst, "Margins after the last passes, trial run 56
+and run 57"). Its chip and chip-level ECO ended **SIGNOFF OPEN**: every check
+passed but two 'tool:' rows in signoff/pending, where the check cannot judge
+this design and a project check stands in. Runs 59 and 60 of the padded clock
+tree (commits 2767dcf and 7c143fc) did not complete (runs/closure.rst), and
+commit afc63ac turns the padded tree off again. Two project targets are
+missed: the slicer error step above, and the chip's clock skew at registers
+(1.502 ns at slow in run 57 against the specification's 0.4 ns).
+
+- The partition `eq_mf`, run 61 (this RTL): **SIGNOFF PASS** (29 checks),
+  setup +0.273 ns, hold +0.072 ns, power 71.45 mW; register skew 0.170 ns
+  at slow and 0.160 ns at fast (`make check-targets-eq_mf` passed).
+- The tap-window ECO on it, run 61: ECO_STATUS_PLACEHOLDER
+- The chip `savaii_eq`, run 57: **SIGNOFF OPEN** (29 checks passed, open
+  rtl and routing under their 'tool:' rows): setup +0.096 ns at slow, hold
+  +0.018 ns (shift mode at fast), +0.057 ns in the functional mode at fast.
+  The chip-level ECO of run 57 ended the same way with the same timing.
+- Own checks of run 57: flat timing, scan shift on the routed netlists,
+  SRAM read slack at both levels, the DFE update equivalence, the pad list
+  and ring map, and the signal layers passed; check-targets failed at the
+  chip on clock skew alone.
+
+**Release 1.0** is marked at commit 8119511 (run 57). `signoff run
+--release` passed on run 57's build at eq_mf and eq_mf_eco (29 checks each),
+and was not run at the chip levels, whose two 'tool:' rows are open. Earlier
+marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the partition alone).
+
+| target | specification | measured: eq_mf in run 61 (this RTL), chip levels in run 57 (commit 8119511) |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.199 ns; eq_mf ECO +0.160 ns; chip and chip ECO +0.096 ns |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.040 ns; eq_mf ECO +0.052 ns; chip +0.057 ns in the functional mode |
-| shift mode, 50 ns | setup and hold met | eq_mf met; chip setup +10.24 ns at slow, hold +0.018 ns at fast |
-| reset recovery | met | met at both levels |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO ECO_SETUP; chip and chip ECO +0.096 ns (run 57); chip of this RTL -5.98 ns at global route, not routed (run 61) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.072 ns; eq_mf ECO ECO_HOLD; chip +0.057 ns in the functional mode (run 57) |
+| shift mode, 50 ns | setup and hold met | eq_mf met (run 61); chip setup +10.24 ns at slow, hold +0.018 ns at fast (run 57) |
+| reset recovery | met | met at eq_mf (run 61) and at the chip (run 57) |
 | SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (`make sram-read-slack-*`) |
-| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench) |
-| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | 0.799 dB (signoff bench) |
-| bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at every level |
-| gate-level simulation | passes | passed at every level |
-| scan shift on the routed netlists | every chain flushes | passed (`make scan-shift-routed`) |
-| four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) |
+| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench, this RTL) |
+| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | **missed**: 1.081 dB on the bench's 22-field preecho case (20 swaps, this RTL); 1.71 dB over the model's 78 runs of pre-echoes of 0.05 to 0.1, real and quadrature, 10 to 40 symbols early, 30 to 36 dB, fields 3 and 4 segments apart (`make swap-steps`); listed in signoff/pending |
+| bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels on this RTL (CI) |
+| gate-level simulation | passes | eq_mf passed (run 61); chip levels passed in run 57 |
+| scan shift on the routed netlists | every chain flushes | passed on run 57's netlists (`make scan-shift-routed`) |
+| four-state reset simulation | no control output unknown after reset | passes on this RTL (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.293 ns slow, 0.259 ns fast (met); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (`make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which missed setup; the padded tree is the default flow since commit 2767dcf, not yet signed off) |
-| clock-pin slew, typical | 150 ps | chip 122.7 ps; eq_mf met |
-| shift-mode port skew | 1.5 ns | chip 1.394 ns, met |
-| static IR drop | 2% chip, 1% partition | eq_mf 0.25%; chip 1.95% |
-| power | (reported) | eq_mf 72.75 mW, eq_mf ECO 73.22 mW, chip 138.73 mW, chip ECO 139.19 mW |
-| load limits | met | met at all four levels |
-| DRC, LVS, antennas | clean | clean at all four levels, with the partition's and the chip's fill |
-| equivalence, crossings, structure, constraints | pass | pass at all levels; chip rtl open on 36 registers as a 'tool:' row |
-| flat timing | met | func setup +0.096 ns at slow, shift hold +0.018 ns at fast (`make flat-timing`) |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.170 ns slow, 0.160 ns fast (met, run 61); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (run 57, `make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which missed setup) |
+| clock-pin slew, typical | 150 ps | chip 122.7 ps (run 57); eq_mf met (run 61) |
+| shift-mode port skew | 1.5 ns | chip 1.394 ns, met (run 57) |
+| static IR drop | 2% chip, 1% partition | eq_mf 0.23% (run 61); chip 1.95% (run 57) |
+| power | (reported) | eq_mf 71.45 mW, eq_mf ECO ECO_POWER (run 61); chip 138.73 mW, chip ECO 139.19 mW (run 57) |
+| load limits | met | met at eq_mf (run 61) and at the chip levels (run 57) |
+| DRC, LVS, antennas | clean | clean at eq_mf (run 61) and at the chip levels (run 57), with the partition's and the chip's fill |
+| equivalence, crossings, structure, constraints | pass | pass at eq_mf (run 61) and at the chip levels (run 57); chip rtl open on 36 registers as a 'tool:' row |
+| flat timing | met | func setup +0.096 ns at slow, shift hold +0.018 ns at fast (run 57, `make flat-timing`) |
 
 The chip ECO's timing, clock, electrical and layout figures are the chip's,
 since it keeps the chip's database; its IR drop (1.96%) and power (139.19 mW)
@@ -135,7 +141,8 @@ more after the final setup pass: in run 55 the antenna stage's rerouting
 had taken one endpoint from +0.003 to -0.014 ns and two loads over their
 limits after the last passes, which cannot buffer on the routed nets. The
 chip's own regional trunks and padding (trial runs 44, 47 and 51) were off
-in run 57; commit 2767dcf turns them on with the padded tree.
+in run 57. Commit 2767dcf turned them on with the padded tree, and commit
+afc63ac turns them off again, after run 60.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
@@ -161,7 +168,20 @@ Open items, each also in signoff/pending or runs/ where it applies:
   (u_dfe.u_ff.use_i registers at up to 7.516 ns): the session's
   incremental route laid its input and output nets 2,153 um and 2,574 um
   long between cells within 160 um of each other; why it detoured is not
-  yet read. The partition meets the limit since its padding.
+  yet read. Commit afc63ac turns the padded tree off again. The partition
+  meets the limit since its padding.
+- The chip of the current RTL: run 61 did not reach routing (global route
+  overflow 1,638, setup -5.98 ns after the global route's repair, the field
+  sync detector spread across the core by the placer), and a fence for the
+  receive unit made global placement diverge (trial run 61f). The cause is
+  not yet found (runs/closure.rst, run 61).
+- The slicer error limit, missed as given above, and three limits that the
+  review of the sidelobe term found (design review rows G1, G2 and G4): a
+  pre-echo that moves within about 8 symbols of the main path raises the
+  slicer error by 2.5 to 10 dB at each move in the model, moves away from a
+  swap are not measured by mse_step_db, and the verification channels'
+  quadrature rail is a stand-in at half the Hilbert amplitude, with which
+  the step figures would differ.
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
