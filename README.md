@@ -18,8 +18,8 @@ The routed chip of run 57 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
-routed partition of run 57 (`make picture-eq_mf`), with its six SRAMs and its
-ports on the west and east edges.
+routed partition of run 61, the current RTL (`make picture-eq_mf`), with its
+six SRAMs and its ports on the west and east edges.
 doc/savaii_eq_dfe_density.png
 (`make density-picture`) maps the cell density of the DFE channel between
 the feedback macros on run 57, the run that closes the chip's setup.
