@@ -868,7 +868,11 @@ symbols.
 (y - 32 d)^2 with d the eight-level decision of y, "after" is the output
 segment that starts at the FIELD_SYNC flag and "before" the output segment
 ahead of it. Output segments are delimited by SEG_SYNC. The first swap is left
-out because the segment before it carries no filter. The limit is 1.0 dB.
+out because the segment before it carries no filter. The limit is 1.0 dB. It
+is promised for pre-echoes of 0.05 to 0.1 of the main path, real or
+quadrature, starting 10 to 40 symbols early and moving one symbol a field, at
+30 dB SNR and above, with fields 3 or 4 segments apart (see Limits of the
+structure), and it is measured over at least 20 swaps a run.
 
 The testbench takes ``mse_step_db`` from the preecho case: 22 fields spaced
 3, 3 and 4 segments in turn, a pre-echo of 0.1 at -90 degrees that starts 16

@@ -44,11 +44,12 @@ CASES = {
         seed=23, leading=2, fields=22, per_field=(3, 3, 4), snr=30.0,
         paths={0: 1.0}, moving=(echo(0.1, -90), 16),
     ),
-    # The real echoes at 12 and -30 break the rule above on purpose, so that
-    # lanes 1 and 5 get a non-zero in-phase tap.
+    # The real echoes at 12, -30 and -64 break the rule above on purpose, so
+    # that lanes 1, 5 and 8 get a non-zero in-phase tap.
     "bubbles": dict(
         seed=37, leading=2, fields=4, per_field=3, snr=29.0,
-        paths={0: 1.0, 1: echo(0.3, 90), 12: echo(0.06, 0), 45: echo(0.05, 0), -30: echo(0.05, 0)},
+        paths={0: 1.0, 1: echo(0.3, 90), 12: echo(0.06, 0), 45: echo(0.05, 0), -30: echo(0.05, 0),
+               -64: echo(0.06, 0)},
     ),
     # Lock is lost only after five bad segment syncs, because the confidence
     # counter falls by one a segment from 7. Six are corrupted from the third

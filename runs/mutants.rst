@@ -41,6 +41,12 @@ start (Verilator's +verilator+rand+reset+2), while it passes from zero and
 all-ones starts. Gate-level simulation from random starts (signoff gatesim)
 will show the same until the cause is found; it is open.
 
+On the RTL of commits d5b94fb to 05ad7d3, with the tests of commit 1b805ff,
+the chip's draw left survivors 7 and 19 (the arbiter request to eq_mf never
+reset, and the FIFO pop requested whatever the FIFO's state), which are
+rows 8 and 18 above under new numbers, and every other mutant was caught
+(``bash .ci/run`` on commit e9a919c).
+
 Partition
 ---------
 
@@ -200,6 +206,16 @@ The guard in reset_core that fails when both cursor taps read zero before
 the reset was not seen to fire, because no case leaves both banks without
 taps at that point. The arguments above rest on reading the RTL, and the proof
 found none of these survivors equivalent within its time.
+
+On the same commits the partition's draw left survivors 2, 9, 18 and 29
+(``bash .ci/run`` on commit e9a919c and run 61's sign-off). 2, 9 and 29 are
+the cases argued above. 18 holds bit 13 of lane 8's delay sample at 1, and
+it survived because the known-sidelobe term took away lane 8's only tap in
+every case (tap 92, the PN511 sidelobe at lag 65). A real pre-echo of 0.06,
+64 symbols early, added to the bubbles case puts tap 93 at 2 in every
+estimate, and the draw then caught 18 and left 2, 9 and 29, and 110 of the
+control draw, argued above (``signoff run signoff/eq_mf.toml --only
+design,bench,mutants``, 376 s).
 
 Tap-window ECO
 --------------
