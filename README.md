@@ -62,8 +62,9 @@ Run 61 built and signed off this RTL's partition: `eq_mf` ends **SIGNOFF
 PASS** (29 checks), and the partition's targets pass. Its chip did not reach
 routing: global routing left an overflow of 1,638 and the setup repairs
 stopped at -5.98 ns, mostly on the field sync detector, whose logic the
-placer spread from the west strip across the north of the core. The run and
-what is known of the cause are in runs/closure.rst ("Run 61: the four
+placer spread from the west strip across the north of the core. Placement
+trials showed that the receive FIFO's and the ring's changes together, and
+neither alone, led to that placement (runs/closure.rst, "Run 61: the four
 defects' RTL, with the padded tree off again"). So the chip and the
 chip-level ECO of the current RTL have **no sign-off**. The chip figures
 below are run 57's (commit 8119511), the last chip that was signed off, of
@@ -173,8 +174,11 @@ Open items, each also in signoff/pending or runs/ where it applies:
 - The chip of the current RTL: run 61 did not reach routing (global route
   overflow 1,638, setup -5.98 ns after the global route's repair, the field
   sync detector spread across the core by the placer), and a fence for the
-  receive unit made global placement diverge (trial run 61f). The cause is
-  not yet found (runs/closure.rst, run 61).
+  receive unit made global placement diverge (trial run 61f). The detector's
+  24-sign match has no register inside it, and its placement followed the
+  two RTL changes together (trials 61a to 61d); a pipeline register inside
+  the match, or a fence whose region the blockages do not overfill, is the
+  next step (runs/closure.rst, run 61).
 - The slicer error limit, missed as given above, and three limits that the
   review of the sidelobe term found (design review rows G1, G2 and G4): a
   pre-echo that moves within about 8 symbols of the main path raises the
