@@ -22,6 +22,7 @@ module eq_rx_detect (
   logic [23:0] prefix_diff;
   logic        diff_one;
   logic        diff_two;
+  logic        prefix_ok;
 
   assign signs_next = {signs[22:0], positive};
   assign pattern_match = (signs_next[3:0] == SEG_PATTERN);
@@ -67,6 +68,17 @@ module eq_rx_detect (
     end
   end
 
+  // The prefix match takes a register of its own, because its 24 inputs can
+  // lie far apart. field_flag is then valid one cycle after the other flags,
+  // two cycles after the update in slot 7, and is first taken in slot 11.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefix_ok <= 1'b0;
+    end else begin
+      prefix_ok <= !diff_two;
+    end
+  end
+
   // flags of the last sample, valid from the cycle after its update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +87,7 @@ module eq_rx_detect (
       locked <= 1'b0;
     end else begin
       seg_flag <= (confidence >= 3'd3) && (count == 10'd0);
-      field_flag <= (confidence >= 3'd3) && (count == 10'd27) && !diff_two;
+      field_flag <= (confidence >= 3'd3) && (count == 10'd27) && prefix_ok;
       locked <= (confidence >= 3'd3);
     end
   end
