@@ -53,14 +53,12 @@ proc fence {name boxes cells} {
 # registers of each unit
 set equalizer {}
 set estimator {}
-set receiver {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   switch -glob -- [$inst getName] {
     u_dfe.* { lappend equalizer $inst }
     u_chest.u_load.* {}
     u_chest.* { lappend estimator $inst }
-    u_rx.* { lappend receiver $inst }
   }
 }
 
@@ -71,13 +69,6 @@ foreach inst $equalizer {
   dict set taken [$inst getName] 1
 }
 set estimator [lmap inst [cone $estimator] {
-  if {[dict exists $taken [$inst getName]]} continue
-  set inst
-}]
-foreach inst $estimator {
-  dict set taken [$inst getName] 1
-}
-set receiver [lmap inst [cone $receiver] {
   if {[dict exists $taken [$inst getName]]} continue
   set inst
 }]
@@ -94,11 +85,3 @@ set east [expr {[$partition xMax] + [ord::microns_to_dbu $::env(PARTITION_CHANNE
 set fb2 [[find_macro *u_fb2.u_mem] getBBox]
 fence equalizer [list [list $east [$partition yMin] [$fb2 xMax] [$core yMax]]] $equalizer
 fence estimator [list [list [$core xMin] [$core yMin] [$core xMax] [$partition yMin]]] $estimator
-
-# The receive unit stays in the west strip beside its pads. Left free, the
-# placer drew the field sync detector's sign registers and gates across the
-# north strip toward its consumers, and the 24-sign match to field_flag ran
-# 1.3 mm east and 0.8 mm north (-4.873 ns after the clock tree of run 61).
-# Its outputs are registers, so the wires east take a whole cycle.
-set west [expr {[$partition xMin] - [ord::microns_to_dbu $::env(PARTITION_CHANNEL)] / 2}]
-fence receiver [list [list [$core xMin] [$partition yMin] $west [$core yMax]]] $receiver
