@@ -129,7 +129,9 @@ Runs
    61   savaii_eq placement        (45)      -4.240 ns  -110.4 ns  n/a        n/a      n/a   75%          closure (45)
    61   savaii_eq clock tree       (45)      -5.559 ns  -288.4 ns  -2.349 ns  n/a      n/a   n/a          closure (45)
    61   savaii_eq global route     (45)      -5.983 ns  -994.7 ns  n/a        1638     n/a   n/a          closure (45)
+   61   eq_mf     ECO, sign-off    (45)      +0.237 ns  0          +0.069 ns  0        0     n/a          closure (45)
    61f  savaii_eq global place     (46)      n/a        n/a        n/a        n/a      n/a   n/a          closure (45)
+   61e  savaii_eq placement        a1defbc   -0.416 ns  -7.5 ns    n/a        n/a      n/a   n/a          closure (45)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing

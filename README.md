@@ -84,7 +84,12 @@ missed: the slicer error step above, and the chip's clock skew at registers
 - The partition `eq_mf`, run 61 (this RTL): **SIGNOFF PASS** (29 checks),
   setup +0.273 ns, hold +0.072 ns, power 71.45 mW; register skew 0.170 ns
   at slow and 0.160 ns at fast (`make check-targets-eq_mf` passed).
-- The tap-window ECO on it, run 61: ECO_STATUS_PLACEHOLDER
+- The tap-window ECO on it, run 61: **SIGNOFF FAIL** on two checks, setup
+  +0.237 ns, hold +0.069 ns, power 71.91 mW: two cells of the frozen
+  partition moved by 1.92 and 0.48 um in the ECO's legalization of resized
+  cells (listed in signoff/pending), and the record check read the old bench
+  figure in a patched copy made before runs/signoff.csv took the new one.
+  Run 57's ECO (the RTL before these changes) signed off.
 - The chip `savaii_eq`, run 57: **SIGNOFF OPEN** (29 checks passed, open
   rtl and routing under their 'tool:' rows): setup +0.096 ns at slow, hold
   +0.018 ns (shift mode at fast), +0.057 ns in the functional mode at fast.
@@ -101,8 +106,8 @@ marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the partition alone).
 
 | target | specification | measured: eq_mf in run 61 (this RTL), chip levels in run 57 (commit 8119511) |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO ECO_SETUP; chip and chip ECO +0.096 ns (run 57); chip of this RTL -5.98 ns at global route, not routed (run 61) |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.072 ns; eq_mf ECO ECO_HOLD; chip +0.057 ns in the functional mode (run 57) |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO +0.237 ns (run 61, frozen placement failed); chip and chip ECO +0.096 ns (run 57); chip of this RTL -5.98 ns at global route, not routed (run 61) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.072 ns; eq_mf ECO +0.069 ns; chip +0.057 ns in the functional mode (run 57) |
 | shift mode, 50 ns | setup and hold met | eq_mf met (run 61); chip setup +10.24 ns at slow, hold +0.018 ns at fast (run 57) |
 | reset recovery | met | met at eq_mf (run 61) and at the chip (run 57) |
 | SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (`make sram-read-slack-*`) |
@@ -117,7 +122,7 @@ marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the partition alone).
 | clock-pin slew, typical | 150 ps | chip 122.7 ps (run 57); eq_mf met (run 61) |
 | shift-mode port skew | 1.5 ns | chip 1.394 ns, met (run 57) |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.23% (run 61); chip 1.95% (run 57) |
-| power | (reported) | eq_mf 71.45 mW, eq_mf ECO ECO_POWER (run 61); chip 138.73 mW, chip ECO 139.19 mW (run 57) |
+| power | (reported) | eq_mf 71.45 mW, eq_mf ECO 71.91 mW (run 61); chip 138.73 mW, chip ECO 139.19 mW (run 57) |
 | load limits | met | met at eq_mf (run 61) and at the chip levels (run 57) |
 | DRC, LVS, antennas | clean | clean at eq_mf (run 61) and at the chip levels (run 57), with the partition's and the chip's fill |
 | equivalence, crossings, structure, constraints | pass | pass at eq_mf (run 61) and at the chip levels (run 57); chip rtl open on 36 registers as a 'tool:' row |
@@ -176,9 +181,10 @@ Open items, each also in signoff/pending or runs/ where it applies:
   sync detector spread across the core by the placer), and a fence for the
   receive unit made global placement diverge (trial run 61f). The detector's
   24-sign match has no register inside it, and its placement followed the
-  two RTL changes together (trials 61a to 61d); a pipeline register inside
-  the match, or a fence whose region the blockages do not overfill, is the
-  next step (runs/closure.rst, run 61).
+  two RTL changes together (trials 61a to 61d). Commit a1defbc registers
+  the match, and trial 61e placed the chip with it at -0.416 ns, in line
+  with the other placements; that chip has not been routed (runs/closure.rst,
+  run 61).
 - The slicer error limit, missed as given above, and three limits that the
   review of the sidelobe term found (design review rows G1, G2 and G4): a
   pre-echo that moves within about 8 symbols of the main path raises the
