@@ -65,8 +65,11 @@ stopped at -5.98 ns, mostly on the field sync detector, whose logic the
 placer spread from the west strip across the north of the core. Placement
 trials showed that the receive FIFO's and the ring's changes together, and
 neither alone, led to that placement (runs/closure.rst, "Run 61: the four
-defects' RTL, with the padded tree off again"). So the chip and the
-chip-level ECO of the current RTL have **no sign-off**. The chip figures
+defects' RTL, with the padded tree off again"). Commit a1defbc then gave the
+detector's prefix match a register of its own, which changes no output, and
+trial run 61e placed the chip with it at -0.416 ns like the placements
+before; it has not been routed. So the chip and the chip-level ECO of the
+current RTL have **no sign-off**. The chip figures
 below are run 57's (commit 8119511), the last chip that was signed off, of
 the RTL before these changes and before commit 2767dcf's update-product
 select register.
@@ -110,7 +113,7 @@ marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the partition alone).
 | hold, fast 1.32 V -40 C | met | eq_mf +0.072 ns; eq_mf ECO +0.069 ns; chip +0.057 ns in the functional mode (run 57) |
 | shift mode, 50 ns | setup and hold met | eq_mf met (run 61); chip setup +10.24 ns at slow, hold +0.018 ns at fast (run 57) |
 | reset recovery | met | met at eq_mf (run 61) and at the chip (run 57) |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (`make sram-read-slack-*`) |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6 (run 61); chip met at all 5 at slow (run 57) (`make sram-read-slack-*`) |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench, this RTL) |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | **missed**: 1.081 dB on the bench's 22-field preecho case (20 swaps, this RTL); 1.71 dB over the model's 78 runs of pre-echoes of 0.05 to 0.1, real and quadrature, 10 to 40 symbols early, 30 to 36 dB, fields 3 and 4 segments apart (`make swap-steps`); listed in signoff/pending |
 | bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels on this RTL (CI) |
@@ -223,7 +226,7 @@ Open items, each also in signoff/pending or runs/ where it applies:
 
 The RTL is frozen at commit 5cda415. Later RTL changes need a reason from a
 report, a review finding or a failing test; the last are those of commits
-d5b94fb, 2113662 and 05ad7d3 (see Status). At freeze the levels synthesize
+d5b94fb, 2113662 and 05ad7d3 (see Status) and a1defbc (run 61's report). At freeze the levels synthesize
 as follows (Yosys and ABC, slow corner Liberty, `make synth`).
 
 | level | cells | standard-cell area | macro area |
