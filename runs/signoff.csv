@@ -1,18 +1,18 @@
 name,figure,value
 eq_mf,bench_mse_step_db,1.081
 eq_mf,bench_msym_per_s,11.4
-eq_mf,cell_area_um2,443681
+eq_mf,cell_area_um2,438870
 eq_mf,core_area_um2,1.27832e+06
 eq_mf,die_area_um2,1.31363e+06
 eq_mf,excepted_endpoints,2543
 eq_mf,exceptions,4
-eq_mf,hold_slack_ns,0.040102
+eq_mf,hold_slack_ns,0.07152
 eq_mf,period_ns,7.2727
-eq_mf,power_mw,72.747
-eq_mf,setup_slack_ns,0.199099
-eq_mf,synth_cells,28690
+eq_mf,power_mw,71.454
+eq_mf,setup_slack_ns,0.27317
+eq_mf,synth_cells,28286
 eq_mf,timed_endpoints,16344
-eq_mf,wire_length_um,2.19723e+06
+eq_mf,wire_length_um,2.1622e+06
 eq_mf_eco,bench_mse_step_db,1.081
 eq_mf_eco,bench_msym_per_s,11.4
 eq_mf_eco,cell_area_um2,449617
