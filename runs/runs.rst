@@ -132,6 +132,8 @@ Runs
    61   eq_mf     ECO, sign-off    (45)      +0.237 ns  0          +0.069 ns  0        0     n/a          closure (45)
    61f  savaii_eq global place     (46)      n/a        n/a        n/a        n/a      n/a   n/a          closure (45)
    61e  savaii_eq placement        a1defbc   -0.416 ns  -7.5 ns    n/a        n/a      n/a   n/a          closure (45)
+   61e  savaii_eq clock tree       a1defbc   -0.313 ns  -7.8 ns    -2.676 ns  n/a      n/a   n/a          closure (45)
+   61e  savaii_eq global route     a1defbc   n/a        n/a        n/a        279      n/a   n/a          closure (45)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing

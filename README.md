@@ -68,7 +68,8 @@ neither alone, led to that placement (runs/closure.rst, "Run 61: the four
 defects' RTL, with the padded tree off again"). Commit a1defbc then gave the
 detector's prefix match a register of its own, which changes no output, and
 trial run 61e placed the chip with it at -0.416 ns like the placements
-before; it has not been routed. So the chip and the chip-level ECO of the
+before, ended the tree's repair at -0.313 ns and global routing with an
+overflow of 279; it has not been routed. So the chip and the chip-level ECO of the
 current RTL have **no sign-off**. The chip figures
 below are run 57's (commit 8119511), the last chip that was signed off, of
 the RTL before these changes and before commit 2767dcf's update-product
