@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set before [llength [$block getInsts]]
+# a frozen database's cells keep their masters (flow/eco_keep.tcl)
+source flow/eco_keep.tcl
+set frozen [frozen_cells $block]
+set frozen_masters [frozen_masters $frozen]
 
 source $::env(FASTROUTE_TCL)
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
@@ -114,6 +118,10 @@ foreach name $pins {
   if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [[$inst getMaster] getName]
+  if {[dict exists $frozen [$inst getName]]} {
+    puts "eco: $name over its load limit, a frozen cell, left at $master"
+    continue
+  }
   if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> stem size]} {
     puts "eco: $name over its load limit, no larger size of $master"
     continue
@@ -130,6 +138,7 @@ foreach name $pins {
     puts "eco: $name over its load limit, no larger size of $master"
   }
 }
+frozen_unchanged $frozen $frozen_masters
 # repair_design resizes cells in place, and a larger master that stays
 # LOCKED overlaps its neighbour: in run 59 a21oi_1 and nor3_1 grew into the
 # cells beside them, and the detailed router spent over an hour on the

@@ -30,6 +30,17 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# a frozen database's cells keep their masters (flow/eco_keep.tcl): the setup
+# pass, which only sizes, holds them dont_touch and sizes the ECO's own cells;
+# hold repair only inserts, so a load stays free to take a buffer before it
+source flow/eco_keep.tcl
+set frozen [frozen_cells $block]
+set frozen_masters [frozen_masters $frozen]
+if {$::env(ECO_SIDE) eq "setup"} {
+  dict for {name inst} $frozen {
+    $inst setDoNotTouch 1
+  }
+}
 
 # layers and capacities as in the stage that routed the block
 source $::env(FASTROUTE_TCL)
@@ -44,6 +55,10 @@ if {$::env(ECO_SIDE) eq "setup"} {
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+dict for {name inst} $frozen {
+  $inst setDoNotTouch 0
+}
+frozen_unchanged $frozen $frozen_masters
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }

@@ -47,20 +47,21 @@ $(MF_ECO)/insert.done: $(MF_ECO)/insert.key
 # repair as for the frozen partition, setup at slow, hold at fast, then slew
 # and load once more. Setup is repaired to a smaller margin than the frozen
 # partition's, because the frozen database was already repaired to its margin
-# where it could be, and repairing those paths again would resize and move
-# frozen cells that the ECO does not touch.
+# where it could be. The frozen cells, listed by the insertion stage, keep
+# their masters and places in every pass (flow/eco_keep.tcl), so the setup
+# pass sizes only the ECO's own cells.
 ECO_WINDOW_SETUP_MARGIN ?= 0.1
 $(MF_ECO)/eco.key: $(MF_ECO)/insert.done FORCE
-	$(call key,$(MF_ECO)/insert.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_repair.tcl,eq_mf,finishing)
+	$(call key,$(MF_ECO)/insert.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_keep.tcl flow/eco_repair.tcl,eq_mf,finishing)
 $(MF_ECO)/eco.done: $(MF_ECO)/eco.key
 	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
-	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
+	$(MF_ECO_ORFS) run ECO_FROZEN_CELLS=$(abspath $(MF_ECO_RESULTS))/frozen_cells.txt RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
 	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_setup
-	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_SETUP_MARGIN=$(ECO_WINDOW_SETUP_MARGIN) ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(MF_ECO_ORFS) run ECO_FROZEN_CELLS=$(abspath $(MF_ECO_RESULTS))/frozen_cells.txt RUN_SCRIPT=flow/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_SETUP_MARGIN=$(ECO_WINDOW_SETUP_MARGIN) ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
 	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_hold
-	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(MF_ECO_ORFS) run ECO_FROZEN_CELLS=$(abspath $(MF_ECO_RESULTS))/frozen_cells.txt RUN_SCRIPT=flow/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold
 	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_slew
-	$(MF_ECO_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route ECO_VIOLATORS_ONLY=1 RUN_LOG_NAME_STEM=5_2_eco_slew
+	$(MF_ECO_ORFS) run ECO_FROZEN_CELLS=$(abspath $(MF_ECO_RESULTS))/frozen_cells.txt RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route ECO_VIOLATORS_ONLY=1 RUN_LOG_NAME_STEM=5_2_eco_slew
 	@touch $@
 
 # legalization, antennas, fill, final report and GDS

@@ -20,7 +20,7 @@ $(MF)/route.done: $(MF)/route.key
 # after hold repair. Before the repair, clock latency padding runs twice on
 # the extracted routed database (flow/eq_mf/clock_routed.tcl)
 $(MF)/eco.key: $(MF)/route.done FORCE
-	$(call key,$(MF)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_repair.tcl flow/eq_mf/clock_routed.tcl flow/clock_balance.tcl flow/savaii_eq/eco_route.tcl,eq_mf,finishing)
+	$(call key,$(MF)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_keep.tcl flow/eco_repair.tcl flow/eq_mf/clock_routed.tcl flow/clock_balance.tcl flow/savaii_eq/eco_route.tcl,eq_mf,finishing)
 $(MF)/eco.done: $(MF)/eco.key
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
 	$(MF_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
@@ -91,7 +91,7 @@ $(TOP)/route.done: $(TOP)/route.key
 # the chip's repair, one corner a session as for the partition, so that the
 # forwarded clock's latency is that of the corner repaired
 $(TOP)/eco.key: $(TOP)/route.done FORCE
-	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/savaii_eq/eco_repair.tcl flow/savaii_eq/eco_route.tcl flow/savaii_eq/useful_skew.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/clock_slew.tcl flow/savaii_eq/clock_routed.tcl flow/savaii_eq/clock_test.tcl flow/savaii_eq/balance_sinks.tcl flow/clock_balance.tcl constraints/savaii_eq_shift.sdc,savaii_eq,finishing)
+	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_keep.tcl flow/savaii_eq/eco_repair.tcl flow/savaii_eq/eco_route.tcl flow/savaii_eq/useful_skew.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/clock_slew.tcl flow/savaii_eq/clock_routed.tcl flow/savaii_eq/clock_test.tcl flow/savaii_eq/balance_sinks.tcl flow/clock_balance.tcl constraints/savaii_eq_shift.sdc,savaii_eq,finishing)
 $(TOP)/eco.done: $(TOP)/eco.key
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design

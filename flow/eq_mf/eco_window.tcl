@@ -220,6 +220,11 @@ set frozen_names [dict create]
 foreach inst [$block getInsts] {
   dict set frozen_names [$inst getName] 1
 }
+# the repair passes after this stage keep these cells' masters and places
+# (flow/eco_keep.tcl)
+set stream [open $::env(RESULTS_DIR)/frozen_cells.txt w]
+puts $stream [join [lsort [dict keys $frozen_names]] \n]
+close $stream
 set frozen_nets [dict create]
 foreach net [$block getNets] {
   dict set frozen_nets [$net getName] 1
