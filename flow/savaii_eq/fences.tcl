@@ -51,13 +51,17 @@ proc fence {name boxes cells} {
 }
 
 # registers of each unit
+# The tap loader (u_chest.u_load) reads EST and stays with the estimator. Left
+# free, it lay between EST and the register ring along the output strip east
+# of FB2 (trial run 61e, x = 1,800 to 2,100 um, y = 600 to 1,400 um), where
+# its nets took 104 of the global route's 279 overflow edges and FB2's write
+# data had to pass it.
 set equalizer {}
 set estimator {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   switch -glob -- [$inst getName] {
     u_dfe.* { lappend equalizer $inst }
-    u_chest.u_load.* {}
     u_chest.* { lappend estimator $inst }
   }
 }
