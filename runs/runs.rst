@@ -133,7 +133,10 @@ Runs
    61f  savaii_eq global place     (46)      n/a        n/a        n/a        n/a      n/a   n/a          closure (45)
    61e  savaii_eq placement        a1defbc   -0.416 ns  -7.5 ns    n/a        n/a      n/a   n/a          closure (45)
    61e  savaii_eq clock tree       a1defbc   -0.313 ns  -7.8 ns    -2.676 ns  n/a      n/a   n/a          closure (45)
-   61e  savaii_eq global route     a1defbc   n/a        n/a        n/a        279      n/a   n/a          closure (45)
+   61e  savaii_eq global route     a1defbc   -3.055 ns  -143.1 ns  -2.143 ns  279      n/a   n/a          closure (45)
+   62a  savaii_eq placement        (47)      -0.418 ns  -6.2 ns    n/a        n/a      n/a   n/a          closure (47)
+   62a  savaii_eq clock tree       (47)      -0.424 ns  -15.7 ns   -2.568 ns  n/a      n/a   n/a          closure (47)
+   62a  savaii_eq global route     (47)      -1.158 ns  -158.5 ns  -2.294 ns  113      n/a   n/a          closure (47)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -305,6 +308,10 @@ lines (setup, then hold at fast) and the global route's overflow
 (closure, "Run 61: the four defects' RTL, with the padded tree off again").
 (46) Run 61's chip with a global-placement fence for the receive unit; GPL-0305
 (same record).
+(47) Commit 97e8bd5 with the tap loader in the estimator's fence (the
+fences.tcl of commit 7b0dbf3), on trial run 61e's synthesis and run 61's
+partition views, ``NUM_CORES=7``; stopped in the global route's hold repair
+(closure, "Run 62: the tap loader fenced, and the ECO's frozen cells kept").
 
 .. table:: Model and bench runs
 
