@@ -109,7 +109,7 @@ eco_links = mkdir -p $(ECO_SRC)/build && ln -sfn $(abspath $(WORK)) $(ECO_SRC)/$
   mkdir -p build/signoff && ln -sfn $(abspath build/signoff) $(ECO_SRC)/build/signoff
 signoff-eq_mf_eco: $(MF_ECO)/report.done
 	$(eco_links)
-	cd $(ECO_SRC) && signoff run signoff/eq_mf_eco.toml -j $(NUM_CORES) --out $(abspath $(ECO_SIGNOFF_OUT))
+	cd $(ECO_SRC) && signoff run signoff/eq_mf_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(abspath $(ECO_SIGNOFF_OUT))
 
 # savaii_eq on the ECO'd partition
 # The chip keeps its final database, which is copied and timed again with the
@@ -155,4 +155,4 @@ eco-savaii_eq: $(TOP_ECO)/final.done
 signoff-savaii_eq_eco: $(TOP_ECO)/final.done
 	$(eco_links)
 	cd $(ECO_SRC) && signoff run signoff/savaii_eq_eco.toml -D partition_signoff=$(ECO_SIGNOFF_OUT) \
-	  -j $(NUM_CORES) --out $(abspath $(TOP_ECO_SIGNOFF_OUT))
+	  -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(abspath $(TOP_ECO_SIGNOFF_OUT))

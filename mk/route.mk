@@ -186,8 +186,12 @@ route-timing-savaii_eq:
 	done
 
 # sign-off of both levels
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures (the record check); an ECO level records into the patched
+# tree's copy of the file, whose rows of that level are then taken over
 .PHONY: signoff-eq_mf signoff-savaii_eq
+SIGNOFF_ARGS ?=
 signoff-eq_mf: $(MF)/fill.done
-	signoff run signoff/eq_mf.toml -j $(NUM_CORES) --out build/signoff/eq_mf_full
+	signoff run signoff/eq_mf.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/eq_mf_full
 signoff-savaii_eq: $(TOP)/final.done
-	signoff run signoff/savaii_eq.toml -j $(NUM_CORES) --out build/signoff/savaii_eq_full
+	signoff run signoff/savaii_eq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/savaii_eq_full
