@@ -137,6 +137,11 @@ Runs
    62a  savaii_eq placement        (47)      -0.418 ns  -6.2 ns    n/a        n/a      n/a   n/a          closure (47)
    62a  savaii_eq clock tree       (47)      -0.424 ns  -15.7 ns   -2.568 ns  n/a      n/a   n/a          closure (47)
    62a  savaii_eq global route     (47)      -1.158 ns  -158.5 ns  -2.294 ns  113      n/a   n/a          closure (47)
+   62   eq_mf     routed, sign-off (48)      +0.273 ns  0          +0.072 ns  0        0     n/a          closure (47)
+   62   eq_mf     ECO, sign-off    (48)      +0.238 ns  0          +0.069 ns  0        0     n/a          closure (47)
+   62   savaii_eq placement        (48)      -0.418 ns  -6.2 ns    n/a        n/a      n/a   n/a          closure (47)
+   62   savaii_eq clock tree       (48)      -0.424 ns  -15.7 ns   -2.568 ns  n/a      n/a   n/a          closure (47)
+   62   savaii_eq global route     (48)      -1.158 ns  -158.5 ns  -2.294 ns  113      n/a   n/a          closure (47)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -312,6 +317,11 @@ lines (setup, then hold at fast) and the global route's overflow
 fences.tcl of commit 7b0dbf3), on trial run 61e's synthesis and run 61's
 partition views, ``NUM_CORES=7``; stopped in the global route's hold repair
 (closure, "Run 62: the tap loader fenced, and the ECO's frozen cells kept").
+(48) ``make views-eq_mf NUM_CORES=8`` from a clean clone of commit 97e8bd5
+with an empty build folder, then ``SIGNOFF_ARGS=--record make signoff`` in
+the same clone advanced to commit fc01f4a; the ECO's sign-off run again by
+hand without its stale pending row (same record). The chip's rows are its
+repair lines; it was still being routed when they were written.
 
 .. table:: Model and bench runs
 

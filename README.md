@@ -18,7 +18,8 @@ The routed chip of run 57 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
-routed partition of run 61, the current RTL (`make picture-eq_mf`), with its
+routed partition of run 61, the same database as run 62's of the current RTL
+(`make picture-eq_mf`), with its
 six SRAMs and its ports on the west and east edges.
 doc/savaii_eq_dfe_density.png
 (`make density-picture`) maps the cell density of the DFE channel between
@@ -58,22 +59,32 @@ average at swaps that move no tap) and the segment-to-segment spread
 (specification, Limits of the structure, which also states what the
 verification channels leave out).
 
-Run 61 built and signed off this RTL's partition: `eq_mf` ends **SIGNOFF
-PASS** (29 checks), and the partition's targets pass. Its chip did not reach
-routing: global routing left an overflow of 1,638 and the setup repairs
-stopped at -5.98 ns, mostly on the field sync detector, whose logic the
-placer spread from the west strip across the north of the core. Placement
-trials showed that the receive FIFO's and the ring's changes together, and
-neither alone, led to that placement (runs/closure.rst, "Run 61: the four
-defects' RTL, with the padded tree off again"). Commit a1defbc then gave the
-detector's prefix match a register of its own, which changes no output, and
-trial run 61e placed the chip with it at -0.416 ns like the placements
-before, ended the tree's repair at -0.313 ns and global routing with an
-overflow of 279; it has not been routed. So the chip and the chip-level ECO of the
-current RTL have **no sign-off**. The chip figures
-below are run 57's (commit 8119511), the last chip that was signed off, of
-the RTL before these changes and before commit 2767dcf's update-product
-select register.
+Run 62 is `make signoff` from a clean clone of commit 97e8bd5 with an empty
+build folder, advanced to commit fc01f4a before the chip's stages (the
+partition's inputs are the same in both), with `SIGNOFF_ARGS=--record`, so
+that runs/signoff.csv takes the new figures. It rebuilt the partition of
+run 61 to the same figures, and `eq_mf` ends **SIGNOFF PASS** (28 checks;
+the record check writes its figures instead of comparing them). Two flow
+changes come with it (runs/closure.rst, "Run 62: the tap loader fenced, and
+the ECO's frozen cells kept"):
+
+- the partition ECO's repair passes keep every cell of the frozen database
+  at its master and place (commit 97e8bd5; run 61's ECO had moved two
+  resized frozen cells);
+- the tap loader stays in the estimator's fence (commit 7b0dbf3): left free,
+  it lay along the output strip east of FB2, where FB2's write nets run,
+  and trial run 61e's global route repair ended at -3.055 ns on FB2's write
+  data; with it fenced, trial run 62a and run 62 end that repair at
+  -1.158 ns with an overflow of 113 (279 before).
+
+The partition's tap-window ECO on it also ends **SIGNOFF PASS** (28
+checks, its frozen check with every frozen cell in place), after its
+sign-off was run again by hand without the pending row of the old miss,
+which the check reported as stale. When this was written the chip of run 62
+was in detailed routing; the chip and the chip-level ECO of the current RTL
+have **no sign-off** yet, and the chip figures below are run 57's (commit
+8119511), the last chip that was signed off, of the RTL before these
+changes and before commit 2767dcf's update-product select register.
 
 Run 57 was `make signoff` from a clean clone of commit 8119511 with an empty
 build folder (runs/closure.rst, "Margins after the last passes, trial run 56
@@ -85,15 +96,13 @@ commit afc63ac turns the padded tree off again. Two project targets are
 missed: the slicer error step above, and the chip's clock skew at registers
 (1.502 ns at slow in run 57 against the specification's 0.4 ns).
 
-- The partition `eq_mf`, run 61 (this RTL): **SIGNOFF PASS** (29 checks),
-  setup +0.273 ns, hold +0.072 ns, power 71.45 mW; register skew 0.170 ns
-  at slow and 0.160 ns at fast (`make check-targets-eq_mf` passed).
-- The tap-window ECO on it, run 61: **SIGNOFF FAIL** on two checks, setup
-  +0.237 ns, hold +0.069 ns, power 71.91 mW: two cells of the frozen
-  partition moved by 1.92 and 0.48 um in the ECO's legalization of resized
-  cells (listed in signoff/pending), and the record check read the old bench
-  figure in a patched copy made before runs/signoff.csv took the new one.
-  Run 57's ECO (the RTL before these changes) signed off.
+- The partition `eq_mf`, run 62 (this RTL, the database of run 61):
+  **SIGNOFF PASS** (28 checks), setup +0.273 ns, hold +0.072 ns, power
+  71.45 mW; register skew 0.170 ns at slow and 0.160 ns at fast (`make
+  check-targets-eq_mf` passed).
+- The tap-window ECO on it, run 62: **SIGNOFF PASS** (28 checks), setup
+  +0.238 ns, hold +0.069 ns, power 71.91 mW, no frozen cell moved or
+  resized.
 - The chip `savaii_eq`, run 57: **SIGNOFF OPEN** (29 checks passed, open
   rtl and routing under their 'tool:' rows): setup +0.096 ns at slow, hold
   +0.018 ns (shift mode at fast), +0.057 ns in the functional mode at fast.
@@ -108,28 +117,28 @@ missed: the slicer error step above, and the chip's clock skew at registers
 and was not run at the chip levels, whose two 'tool:' rows are open. Earlier
 marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the partition alone).
 
-| target | specification | measured: eq_mf in run 61 (this RTL), chip levels in run 57 (commit 8119511) |
+| target | specification | measured: eq_mf in run 62 (this RTL), chip levels in run 57 (commit 8119511) |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO +0.237 ns (run 61, frozen placement failed); chip and chip ECO +0.096 ns (run 57); chip of this RTL -5.98 ns at global route, not routed (run 61) |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO +0.238 ns (run 62); chip and chip ECO +0.096 ns (run 57); chip of this RTL -1.158 ns after the global route's repair (run 62, not yet routed when written) |
 | hold, fast 1.32 V -40 C | met | eq_mf +0.072 ns; eq_mf ECO +0.069 ns; chip +0.057 ns in the functional mode (run 57) |
-| shift mode, 50 ns | setup and hold met | eq_mf met (run 61); chip setup +10.24 ns at slow, hold +0.018 ns at fast (run 57) |
-| reset recovery | met | met at eq_mf (run 61) and at the chip (run 57) |
+| shift mode, 50 ns | setup and hold met | eq_mf met (run 62); chip setup +10.24 ns at slow, hold +0.018 ns at fast (run 57) |
+| reset recovery | met | met at eq_mf (run 62) and at the chip (run 57) |
 | SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6 (run 61); chip met at all 5 at slow (run 57) (`make sram-read-slack-*`) |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (signoff bench, this RTL) |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | **missed**: 1.081 dB on the bench's 22-field preecho case (20 swaps, this RTL); 1.71 dB over the model's 78 runs of pre-echoes of 0.05 to 0.1, real and quadrature, 10 to 40 symbols early, 30 to 36 dB, fields 3 and 4 segments apart (`make swap-steps`); listed in signoff/pending |
 | bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels on this RTL (CI) |
-| gate-level simulation | passes | eq_mf passed (run 61); chip levels passed in run 57 |
+| gate-level simulation | passes | eq_mf passed (run 62); chip levels passed in run 57 |
 | scan shift on the routed netlists | every chain flushes | passed on run 57's netlists (`make scan-shift-routed`) |
 | four-state reset simulation | no control output unknown after reset | passes on this RTL (`make reset-sim`) |
 | die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square (5,712,100 um2), core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.170 ns slow, 0.160 ns fast (met, run 61); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (run 57, `make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which missed setup) |
-| clock-pin slew, typical | 150 ps | chip 122.7 ps (run 57); eq_mf met (run 61) |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.170 ns slow, 0.160 ns fast (met, run 62); chip 1.502 ns slow, 0.965 ns fast, 1.502 ns across the levels (run 57, `make check-targets`, misses; 0.291 ns with the padded tree of trial run 58c, which missed setup) |
+| clock-pin slew, typical | 150 ps | chip 122.7 ps (run 57); eq_mf met (run 62) |
 | shift-mode port skew | 1.5 ns | chip 1.394 ns, met (run 57) |
-| static IR drop | 2% chip, 1% partition | eq_mf 0.23% (run 61); chip 1.95% (run 57) |
-| power | (reported) | eq_mf 71.45 mW, eq_mf ECO 71.91 mW (run 61); chip 138.73 mW, chip ECO 139.19 mW (run 57) |
-| load limits | met | met at eq_mf (run 61) and at the chip levels (run 57) |
-| DRC, LVS, antennas | clean | clean at eq_mf (run 61) and at the chip levels (run 57), with the partition's and the chip's fill |
-| equivalence, crossings, structure, constraints | pass | pass at eq_mf (run 61) and at the chip levels (run 57); chip rtl open on 36 registers as a 'tool:' row |
+| static IR drop | 2% chip, 1% partition | eq_mf 0.23% (run 62); chip 1.95% (run 57) |
+| power | (reported) | eq_mf 71.45 mW, eq_mf ECO 71.91 mW (run 62); chip 138.73 mW, chip ECO 139.19 mW (run 57) |
+| load limits | met | met at eq_mf (run 62) and at the chip levels (run 57) |
+| DRC, LVS, antennas | clean | clean at eq_mf (run 62) and at the chip levels (run 57), with the partition's and the chip's fill |
+| equivalence, crossings, structure, constraints | pass | pass at eq_mf (run 62) and at the chip levels (run 57); chip rtl open on 36 registers as a 'tool:' row |
 | flat timing | met | func setup +0.096 ns at slow, shift hold +0.018 ns at fast (run 57, `make flat-timing`) |
 
 The chip ECO's timing, clock, electrical and layout figures are the chip's,
@@ -180,15 +189,15 @@ Open items, each also in signoff/pending or runs/ where it applies:
   long between cells within 160 um of each other; why it detoured is not
   yet read. Commit afc63ac turns the padded tree off again. The partition
   meets the limit since its padding.
-- The chip of the current RTL: run 61 did not reach routing (global route
-  overflow 1,638, setup -5.98 ns after the global route's repair, the field
-  sync detector spread across the core by the placer), and a fence for the
-  receive unit made global placement diverge (trial run 61f). The detector's
-  24-sign match has no register inside it, and its placement followed the
-  two RTL changes together (trials 61a to 61d). Commit a1defbc registers
-  the match, and trial 61e placed the chip with it at -0.416 ns, in line
-  with the other placements; that chip has not been routed (runs/closure.rst,
-  run 61).
+- The chip of the current RTL: run 61 did not reach routing (the field sync
+  detector spread across the core; commit a1defbc registers its prefix
+  match), and trial run 61e's global route repair stopped at -3.055 ns on
+  FB2's write data, whose nets ran past the tap loader in the output strip.
+  With the loader fenced (commit 7b0dbf3), run 62 reached -1.158 ns after
+  the global route's repair (run 57: -1.528 ns) and was in detailed routing
+  when this was written; the chip and its ECO are not yet signed off
+  (runs/closure.rst, "Run 62: the tap loader fenced, and the ECO's frozen
+  cells kept").
 - The slicer error limit, missed as given above, and three limits that the
   review of the sidelobe term found (design review rows G1, G2 and G4): a
   pre-echo that moves within about 8 symbols of the main path raises the
