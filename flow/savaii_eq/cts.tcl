@@ -247,36 +247,61 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set loads {}
-  set load_terms {}
-  set xs {}
-  set ys {}
+  set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     set load_box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set load_box [$iterm getBBox]
+    }
     set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
     set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
     if {$trunks_on && abs($x - $driver_x) + abs($y - $driver_y) < $long_net / 2} continue
-    lappend load_terms $iterm
-    lappend loads [get_pins [$iterm getName]]
-    lappend xs $x
-    lappend ys $y
+
+    # loads in groups, each within half of CLOCK_LONG_NET of its first load
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) < $long_net / 2} {
+        lset groups $index 1 end+1 [list $iterm $x $y]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $x $y] [list [list $iterm $x $y]]]
+    }
   }
-  if {![llength $loads]} continue
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-  if {$distance < $long_net} continue
-  set name clock_repeater_$repeaters
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name $name -net_name clock_repeater_net_$repeaters
-  [[lindex $load_terms 0] getNet] setSigType CLOCK
-  lappend repeater_insts [[lindex $load_terms 0] getNet]
-  $inst swapMaster $strong
-  puts [format "long leaf net %s: %d loads %.0f um from %s" [$net getName] [llength $loads] \
-    [ord::dbu_to_microns $distance] [$inst getName]]
-  incr repeaters
+
+  # a buffer at the centre of each far group
+  # In run 62 the tree builder gave one leaf the DFE history gate, the receive
+  # clock mux and CAP's SRAM, over 2 mm apart, and a single buffer at their
+  # centre clocked the history registers 0.9 ns later at global route than at
+  # placement, which the global route's hold repair met with about 1,500 delay
+  # cells, most of them in the DFE.
+  set grouped_repeaters 0
+  foreach group $groups {
+    set members [lindex $group 1]
+    set load_terms [lmap member $members {lindex $member 0}]
+    set loads [lmap iterm $load_terms {get_pins [$iterm getName]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $long_net} continue
+    set name clock_repeater_$repeaters
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name clock_repeater_net_$repeaters
+    [[lindex $load_terms 0] getNet] setSigType CLOCK
+    lappend repeater_insts [[lindex $load_terms 0] getNet]
+    puts [format "long leaf net %s: %d loads %.0f um from %s" [$net getName] [llength $loads] \
+      [ord::dbu_to_microns $distance] [$inst getName]]
+    incr repeaters
+    incr grouped_repeaters
+  }
+  if {$grouped_repeaters} {
+    $inst swapMaster $strong
+  }
 }
 if {$repeaters} {
   detailed_placement
