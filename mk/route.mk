@@ -89,40 +89,42 @@ $(TOP)/route.done: $(TOP)/route.key
 	@touch $@
 
 # the chip's repair, one corner a session as for the partition, so that the
-# forwarded clock's latency is that of the corner repaired
+# forwarded clock's latency is that of the corner repaired. Its incremental
+# global routes keep off the pad ring (flow/savaii_eq/fastroute.tcl).
+TOP_ROUTED_ORFS = $(TOP_ORFS) FASTROUTE_TCL=flow/savaii_eq/fastroute.tcl
 $(TOP)/eco.key: $(TOP)/route.done FORCE
-	$(call key,$(TOP)/route.key flow/eco_extract.tcl flow/eco_design.tcl flow/eco_keep.tcl flow/savaii_eq/eco_repair.tcl flow/savaii_eq/eco_route.tcl flow/savaii_eq/useful_skew.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/clock_slew.tcl flow/savaii_eq/clock_routed.tcl flow/savaii_eq/clock_test.tcl flow/savaii_eq/balance_sinks.tcl flow/clock_balance.tcl constraints/savaii_eq_shift.sdc,savaii_eq,finishing)
+	$(call key,$(TOP)/route.key flow/savaii_eq/fastroute.tcl flow/eco_extract.tcl flow/eco_design.tcl flow/eco_keep.tcl flow/savaii_eq/eco_repair.tcl flow/savaii_eq/eco_route.tcl flow/savaii_eq/useful_skew.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/clock_slew.tcl flow/savaii_eq/clock_routed.tcl flow/savaii_eq/clock_test.tcl flow/savaii_eq/balance_sinks.tcl flow/clock_balance.tcl constraints/savaii_eq_shift.sdc,savaii_eq,finishing)
 $(TOP)/eco.done: $(TOP)/eco.key
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_clock1
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_clock1 CLOCK_BALANCE_ROUTED_PASS=1 RUN_LOG_NAME_STEM=5_2_eco_clock1
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 RUN_LOG_NAME_STEM=5_2_eco_extract_clock2
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 ECO_OUTPUT=5_2_route_clock2 CLOCK_BALANCE_ROUTED_PASS=2 RUN_LOG_NAME_STEM=5_2_eco_clock2
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_drt RUN_LOG_NAME_STEM=5_2_eco_extract_design
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route_drt ECO_OUTPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_design
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_design RUN_LOG_NAME_STEM=5_2_eco_extract_clock1
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_design ECO_OUTPUT=5_2_route_clock1 CLOCK_BALANCE_ROUTED_PASS=1 RUN_LOG_NAME_STEM=5_2_eco_clock1
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 RUN_LOG_NAME_STEM=5_2_eco_extract_clock2
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_routed.tcl CORNERS=slow ECO_INPUT=5_2_route_clock1 ECO_OUTPUT=5_2_route_clock2 CLOCK_BALANCE_ROUTED_PASS=2 RUN_LOG_NAME_STEM=5_2_eco_clock2
 	cp constraints/savaii_eq_shift.sdc $(TOP_RESULTS)/5_2_shift.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock2 RUN_LOG_NAME_STEM=5_2_eco_extract_clock_test
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_test.tcl CORNERS=slow ECO_SDC=5_2_shift.sdc ECO_INPUT=5_2_route_clock2 ECO_OUTPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_clock_test
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_extract_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_clock ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_skew
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/useful_skew.tcl CORNERS=slow ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route_skew RUN_LOG_NAME_STEM=5_2_eco_skew
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_skew RUN_LOG_NAME_STEM=5_2_eco_extract_hold
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_skew ECO_OUTPUT=5_2_route_hold RUN_LOG_NAME_STEM=5_2_eco_hold
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_hold RUN_LOG_NAME_STEM=5_2_eco_extract_shift_slow
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/hold_delay.tcl CORNERS=slow ECO_SDC=5_2_shift.sdc ECO_STEM=shift_slow ECO_INPUT=5_2_route_hold ECO_OUTPUT=5_2_route_shift RUN_LOG_NAME_STEM=5_2_eco_shift_slow
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_shift RUN_LOG_NAME_STEM=5_2_eco_extract_shift_fast
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/hold_delay.tcl CORNERS=fast ECO_SDC=5_2_shift.sdc ECO_STEM=shift_fast ECO_INPUT=5_2_route_shift ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_shift_fast
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_slew
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route ECO_VIOLATORS_ONLY=1 RUN_LOG_NAME_STEM=5_2_eco_slew
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_load
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_load
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=typ ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_clock_slew
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_slew.tcl CORNERS=typ ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_clock_slew
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_last_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_STEM=last_setup ECO_LAST=1 \
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock2 RUN_LOG_NAME_STEM=5_2_eco_extract_clock_test
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_test.tcl CORNERS=slow ECO_SDC=5_2_shift.sdc ECO_INPUT=5_2_route_clock2 ECO_OUTPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_clock_test
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_clock RUN_LOG_NAME_STEM=5_2_eco_extract_setup
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_INPUT=5_2_route_clock ECO_OUTPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_setup RUN_LOG_NAME_STEM=5_2_eco_extract_skew
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/useful_skew.tcl CORNERS=slow ECO_INPUT=5_2_route_setup ECO_OUTPUT=5_2_route_skew RUN_LOG_NAME_STEM=5_2_eco_skew
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_skew RUN_LOG_NAME_STEM=5_2_eco_extract_hold
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=fast ECO_SIDE=hold ECO_INPUT=5_2_route_skew ECO_OUTPUT=5_2_route_hold RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route_hold RUN_LOG_NAME_STEM=5_2_eco_extract_shift_slow
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/hold_delay.tcl CORNERS=slow ECO_SDC=5_2_shift.sdc ECO_STEM=shift_slow ECO_INPUT=5_2_route_hold ECO_OUTPUT=5_2_route_shift RUN_LOG_NAME_STEM=5_2_eco_shift_slow
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=fast ECO_INPUT=5_2_route_shift RUN_LOG_NAME_STEM=5_2_eco_extract_shift_fast
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/hold_delay.tcl CORNERS=fast ECO_SDC=5_2_shift.sdc ECO_STEM=shift_fast ECO_INPUT=5_2_route_shift ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_shift_fast
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_slew
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_design.tcl CORNERS="slow fast" ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route ECO_VIOLATORS_ONLY=1 RUN_LOG_NAME_STEM=5_2_eco_slew
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_load
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_load
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=typ ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_clock_slew
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/clock_slew.tcl CORNERS=typ ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_clock_slew
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_last_setup
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_STEM=last_setup ECO_LAST=1 \
 	  ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_last_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_last_load
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_last_load
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_extract_last_load
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_eco_last_load
 	@touch $@
 
 # the seal ring is drawn for the die that the floorplan chose, and the chip's
@@ -147,21 +149,21 @@ TOP_LOGS = $(TOP)/logs/ihp-sg13g2/savaii_eq/base
 $(TOP)/final.key: $(TOP)/eco.done $(MF)/fill.done FORCE
 	$(call key,$(TOP)/eco.key $(MF_RESULTS)/6_final.gds flow/legalize.tcl flow/antennas.tcl flow/savaii_eq/load_buffer.tcl scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
 $(TOP)/final.done: $(TOP)/final.key
-	$(TOP_ORFS) run RUN_SCRIPT=flow/legalize.tcl RUN_LOG_NAME_STEM=5_2_legalize
-	$(TOP_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_STEM=final_setup ECO_LAST=1 \
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/legalize.tcl RUN_LOG_NAME_STEM=5_2_legalize
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_setup
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/eco_repair.tcl CORNERS=slow ECO_SIDE=setup ECO_STEM=final_setup ECO_LAST=1 \
 	  ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_setup
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_load
-	$(TOP_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_load
-	$(TOP_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas_again
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_load
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_load
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas_again
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(TOP_RESULTS)/6_final.def); \
 	  $(KIT_LAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd output=$(abspath $(TOP_OBJECTS))/sealring.gds
 	$(TOP_ORFS) do-gds SEAL_GDS=$(abspath $(TOP_OBJECTS))/sealring.gds
 	mv $(TOP_RESULTS)/6_final.gds $(TOP_OBJECTS)/6_unfilled.gds
-	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb \
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb \
 	  DEF_FILE=$(abspath $(TOP_OBJECTS))/6_final_obstructions.def RUN_LOG_NAME_STEM=6_obstructions_def
 	set -o pipefail; $(PYTHON_EXE) scripts/chip_fill.py --input $(TOP_OBJECTS)/6_unfilled.gds --output $(TOP_RESULTS)/6_final.gds \
 	  --def $(TOP_OBJECTS)/6_final_obstructions.def --partition $(MF_RESULTS)/eq_mf.lef --threads $(NUM_CORES) 2>&1 | tee $(TOP_LOGS)/6_fill.log
