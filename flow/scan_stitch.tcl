@@ -75,7 +75,7 @@ proc serpentine {flops} {
     set column [expr {$x / $::column_pitch}]
     lappend keyed [list $inst $column [expr {$column % 2 ? -$y : $y}]]
   }
-  return [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $item 0}]
+  return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
 }
 
 # registers sorted by height and cut into bands, one a chain, of given sizes
