@@ -142,6 +142,10 @@ Runs
    62   savaii_eq placement        (48)      -0.418 ns  -6.2 ns    n/a        n/a      n/a   n/a          closure (47)
    62   savaii_eq clock tree       (48)      -0.424 ns  -15.7 ns   -2.568 ns  n/a      n/a   n/a          closure (47)
    62   savaii_eq global route     (48)      -1.158 ns  -158.5 ns  -2.294 ns  113      n/a   n/a          closure (47)
+   62   savaii_eq detailed route   (49)      n/a        n/a        n/a        n/a      n/a   n/a          closure (49)
+   63   savaii_eq clock tree       (50)      -0.424 ns  -16.6 ns   -2.568 ns  n/a      n/a   n/a          closure (49)
+   63   savaii_eq global route     (50)      -0.454 ns  -35.7 ns   -2.288 ns  116      n/a   n/a          closure (49)
+   63   savaii_eq detailed route   (50)      -1.486 ns  -36.7 ns   n/a        n/a      0     n/a          closure (49)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -322,6 +326,17 @@ with an empty build folder, then ``SIGNOFF_ARGS=--record make signoff`` in
 the same clone advanced to commit fc01f4a; the ECO's sign-off run again by
 hand without its stale pending row (same record). The chip's rows are its
 repair lines; it was still being routed when they were written.
+(49) Run 62's chip, routed from its global route database with
+``make final-savaii_eq NUM_CORES=8``: in run 62 the detailed router read
+43,462 and 31,737 violations after its 0th and 1st iterations, and the run
+ended in the 2nd; started again in a clean clone of commit
+c67b704 (keys unchanged), it was stopped at 80% of the 0th iteration
+(closure, "Run 63: clock repeaters by load group").
+(50) ``make final-savaii_eq NUM_CORES=8`` in a clean clone of commit c67b704
+with the tree stage of commit 75cc789, on copies of run 62's partition and
+of its chip up to placement (keys unchanged), and from the routed repair on
+with commit 408c4da. The detailed route row's setup is the routed
+extraction's at slow, read ahead of the routed repair (same record).
 
 .. table:: Model and bench runs
 

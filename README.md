@@ -80,11 +80,39 @@ the ECO's frozen cells kept"):
 The partition's tap-window ECO on it also ends **SIGNOFF PASS** (28
 checks, its frozen check with every frozen cell in place), after its
 sign-off was run again by hand without the pending row of the old miss,
-which the check reported as stale. When this was written the chip of run 62
-was in detailed routing; the chip and the chip-level ECO of the current RTL
-have **no sign-off** yet, and the chip figures below are run 57's (commit
-8119511), the last chip that was signed off, of the RTL before these
-changes and before commit 2767dcf's update-product select register.
+which the check reported as stale.
+
+The chip of run 62 did not route: its detailed router stood at 31,737
+violations after two iterations and 90 minutes. Run 63 builds the chip again
+from the tree stage on run 62's placement with two flow changes
+(runs/closure.rst, "Run 63: clock repeaters by load group"):
+
+- a long leaf net of the clock tree gets a buffer for each far group of
+  loads rather than one at the centre of all of them (commit 75cc789): one
+  such buffer had hung the DFE's history gate, the receive clock mux and
+  CAP's SRAM on wires of over a millimetre, the global route's hold repair
+  answered with about 1,500 delay cells in the DFE, and detailed routing
+  then met the crowding. With the groups, the global route's repair ends at
+  -0.454 ns and detailed routing reaches no violations in 37 minutes;
+- the chip's routed repair keeps its incremental global routes off the pad
+  ring (commit 408c4da), where the I/O cells' supply pins had drawn repaired
+  nets round the die into shorts with IOVDD and IOVSS.
+
+Run 63 reached the chip's routed repair, whose first stage's detailed route
+had not converged (178 violations after 18 iterations) when the run was
+stopped for a third finding: the scan stitching had ordered every chain by
+height across the whole core width, which gave the chip 991 mm and the
+partition 621 mm of scan links. Commit 9565b24 orders them column by
+column as intended (61 mm at the partition's global placement; runs/closure.rst,
+"Scan links in the correlator's band"). Run 64, `make signoff` from a clean
+clone of commit 9565b24 with an empty build folder and
+`SIGNOFF_ARGS=--record`, started at 23:23 to build both levels again and
+was rebuilding the partition when this was written. The chip and the
+chip-level ECO of the current RTL therefore have **no sign-off** yet. The
+partition figures below are run 62's (commit fc01f4a, before the scan fix),
+and the chip figures are run 57's (commit 8119511), the last chip that was
+signed off, of the RTL before these changes and before commit 2767dcf's
+update-product select register.
 
 Run 57 was `make signoff` from a clean clone of commit 8119511 with an empty
 build folder (runs/closure.rst, "Margins after the last passes, trial run 56
@@ -119,7 +147,7 @@ marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the partition alone).
 
 | target | specification | measured: eq_mf in run 62 (this RTL), chip levels in run 57 (commit 8119511) |
 |---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO +0.238 ns (run 62); chip and chip ECO +0.096 ns (run 57); chip of this RTL -1.158 ns after the global route's repair (run 62, not yet routed when written) |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.273 ns; eq_mf ECO +0.238 ns (run 62); chip and chip ECO +0.096 ns (run 57); chip of this RTL -0.454 ns after the global route's repair and -1.486 ns on the routed extraction ahead of the routed repair (run 63, stopped in the routed repair) |
 | hold, fast 1.32 V -40 C | met | eq_mf +0.072 ns; eq_mf ECO +0.069 ns; chip +0.057 ns in the functional mode (run 57) |
 | shift mode, 50 ns | setup and hold met | eq_mf met (run 62); chip setup +10.24 ns at slow, hold +0.018 ns at fast (run 57) |
 | reset recovery | met | met at eq_mf (run 62) and at the chip (run 57) |
@@ -194,10 +222,14 @@ Open items, each also in signoff/pending or runs/ where it applies:
   match), and trial run 61e's global route repair stopped at -3.055 ns on
   FB2's write data, whose nets ran past the tap loader in the output strip.
   With the loader fenced (commit 7b0dbf3), run 62 reached -1.158 ns after
-  the global route's repair (run 57: -1.528 ns) and was in detailed routing
-  when this was written; the chip and its ECO are not yet signed off
-  (runs/closure.rst, "Run 62: the tap loader fenced, and the ECO's frozen
-  cells kept").
+  the global route's repair (run 57: -1.528 ns) but did not route, since
+  the global route's hold repair had crowded the DFE with delay cells. Run
+  63, with the clock repeaters by load group and the pad ring closed to the
+  routed repair's global routes, reached -0.454 ns there and routed without
+  violations; its routed repair was stopped for the scan stitching fix of
+  commit 9565b24, and run 64 builds both levels again with it. The chip and
+  its ECO are not yet signed off
+  (runs/closure.rst, "Run 63: clock repeaters by load group").
 - The slicer error limit, missed as given above, and three limits that the
   review of the sidelobe term found (design review rows G1, G2 and G4): a
   pre-echo that moves within about 8 symbols of the main path raises the
