@@ -8,9 +8,9 @@ source flow/fastroute.tcl
 # among them, round the die through the ring and the band, and the detailed
 # router stalled at about 1,100 shorts with IOVDD and IOVSS. Those layers are
 # blocked from the die edge to 2 um short of the ring's inner edge, where the
-# pads' pins lie. A region adjustment of the same area left the detailed
-# router's first count as it was (9,007). The blockages are made once and
-# stay in the database.
+# pads' pins lie. A layer adjustment over the I/O cells alone left the
+# detailed router's first count as it was (9,007). The blockages are made
+# once and stay in the database.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
