@@ -156,7 +156,7 @@ scheme = "reset"
 from = ["RING_RST_N"]
 to = ["u_clkrst.u_ring_core_reset.stage1", "u_clkrst.u_ring_core_reset.stage2", "u_clkrst.u_ring_reset.stage1", "u_clkrst.u_ring_reset.stage2"]
 modes = ["func"]
-reason = "ring reset, asserted asynchronously and released through eq_reset_sync in the ring and core domains; the core side's access logic takes it only as a synchronous clear through eq_sync after that"
+reason = "ring reset, asserted asynchronously and released through eq_reset_sync in the ring and core domains. Three kinds of register that RST_N alone resets take data from registers that it clears at any time, which this check does not judge: u_clkrst.u_ring_core_sync.stage1 from u_clkrst.u_ring_core_reset.stage2, the first stage of the eq_sync that gives the core side's access logic the ring reset as a synchronous clear (ring_clear_n), which feeds only its second stage; u_ring.u_access.u_request_sync.stage1 from u_ring.u_frame.request_toggle, the first stage of the request's eq_sync, for which the clear is one more change of an asynchronous input, and request_delay, cleared by ring_clear_n over as many stages, keeps that change from starting an access; u_ring.u_frame.command_addr, command_data and command_write from u_ring.u_frame.busy, shift_word, ack_seen and u_ready_sync.q, which a clear inside a RING_CLK edge's setup window can leave wrong or metastable, while the core side takes the command at the fifth or sixth core edge (at most 44 ns) after the ring edge that loaded it, before the next ring edge (100 ns); after the clear ready_level holds the frame logic until the core side reports again, the next accept loads the command again on the edge that toggles its request, and command_valid, cleared with the rest, keeps the command out of the response until then"
 
 [[crossing]]
 scheme = "reset"
