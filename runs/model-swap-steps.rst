@@ -97,6 +97,43 @@ the worst swap, which is set by swaps that move no tap: with the taps frozen
 after the first estimate the worst swap was still 1.43 dB. The sidelobe term
 alone was kept.
 
+The slicer error by source
+--------------------------
+
+``python3 model/swap_isi.py --seeds 4 --jobs 2``, on the model of commit
+16a789b, unchanged since (26 s), runs four channels inside the conditions of
+the limit, each over four noise draws of 21 or 25 fields, and fits the error
+of the segment before each swap and of the field sync segment after it on
+the symbols sent. "Pre-echo ISI" is the part that follows the symbols within
+6 of the moving pre-echo's position; figures are means over the swaps, in
+soft units squared.
+
+.. table:: model/swap_isi.py, segment before the swap to field sync segment after it
+
+   ============================================ ============== ========== ========= ========== =========
+   channel                                      worst of runs  over 1 dB  P         pre-echo   other ISI
+   ============================================ ============== ========== ========= ========== =========
+   0.1 real from 10, 3 segments, noise 3        0.72 to 1.13   2 of 92    291, 333  212, 254   86, 77
+   0.05 real from 20, 4 segments, noise 2       0.99 to 1.31   8 of 76    88, 105   55, 65     23, 26
+   0.08 at -90 deg from 24, 3 segments, 30 dB   1.02 to 1.15   7 of 92    115, 133  64, 76     26, 29
+   0.1 real from 12 beside 0.2 at 2, noise 3    0.82 to 1.11   3 of 76    288, 334  215, 265   76, 61
+   ============================================ ============== ========== ========= ========== =========
+
+The moving pre-echo's ISI is 55 to 75% of P before the swap and grows by
+1.18 to 1.23 in the field sync segment, 25/21 (1.19) being the ratio of the
+symbols' mean squares; the other ISI (among it the quadrature rail's
+precursor 6 symbols ahead and an error of the cursor's gain) changes by
+less. The pre-echo's ISI is its precursor at its present position, through the matched
+filter's main tap: the taps of a swap come from estimates made at earlier
+field syncs, when the pre-echo lay one or more symbols later, and the three
+feedforward taps ahead of the cursor do not reach 10 symbols. A tap that
+cancelled the pre-echo where the last estimate saw it would add a second
+precursor of the same size one symbol away. With that part of P fixed by
+the channel, the field sync segment reads 0.58 to 0.77 dB above the segment
+before it on average, and the spread between segments takes some swaps over
+1.0 dB. No change within the structure that lowers that part was found; the
+trial changes above, which act on the taps, leave it as it is.
+
 The bench
 ---------
 
