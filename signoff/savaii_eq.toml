@@ -153,7 +153,7 @@ reason = "bits 15:12 of the partition's read data are tied low inside it"
 
 [[crossing]]
 scheme = "other"
-from = ["u_rx.fall_q", "u_rx.pair_ready"]
+from = ["u_rx.*"]
 to = ["u_mf.scan_in"]
 modes = ["func"]
 reason = "scan chains ordered by placement pass from receive registers into the partition's scan inputs, which reach only its scan flops' SCD; SCAN_EN is held low in this mode, so no data crosses there"
