@@ -1,4 +1,4 @@
-# shift-mode latency of the test clock muxes (CLOCK_BALANCE_ROUTED), on the
+# shift-mode latency of the test clock muxes (CLOCK_TEST_ROUTED), on the
 # routed database with extracted parasitics, in the mode that ECO_SDC gives
 # In shift mode the receive, ring and output registers run on CORE_CLK through
 # the test input of their clock mux, behind trees that the padding of the
@@ -17,8 +17,8 @@
 # buffers that feed it (one with fewer than 8 loads), the buffers left
 # without a load are removed, and a chain makes up what the earlier net
 # gives too much.
-if {!$::env(CLOCK_BALANCE_ROUTED)} {
-  puts "clock test muxes: off (CLOCK_BALANCE_ROUTED 0)"
+if {!$::env(CLOCK_TEST_ROUTED)} {
+  puts "clock test muxes: off (CLOCK_TEST_ROUTED 0)"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
 }

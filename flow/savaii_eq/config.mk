@@ -178,6 +178,12 @@ export CLOCK_SLEW_CELL = sg13g2_buf_8
 export ECO_LAST_SETUP_MARGIN = 0.05
 export ECO_LAST_SETUP_SEQUENCE = sizeup,buffer
 export ECO_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.10 Metal5 0.10
+# the test clock muxes' shift-mode latency on the routed database
+# (flow/savaii_eq/clock_test.tcl), on with the padded tree off: in run 65 the
+# receive unit's falling-edge registers read 4.046 ns in shift mode against a
+# mean of 2.536 ns over the port registers, and sign-off's shift-mode port
+# skew 1.5105 ns against 1.5 ns
+export CLOCK_TEST_ROUTED = 1
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only
 # plain fill goes in after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
