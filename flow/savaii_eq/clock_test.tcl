@@ -16,7 +16,14 @@
 # midpoint lags by more takes its test input from an earlier net of the
 # buffers that feed it (one with fewer than 8 loads), the buffers left
 # without a load are removed, and a chain makes up what the earlier net
-# gives too much.
+# gives too much. An earlier net whose driver lies more than
+# CLOCK_TEST_REACH um from the mux feeds it through a CLOCK_TEST_FEED_CELL
+# beside that driver: in run 66 the receive mux at the west edge took its
+# input straight from clknet_1_0_2_core_clk, driven 1.76 mm away, and the
+# new branch delayed the net's whole subtree, the DFE's history registers
+# among it (hold -0.176 ns at fast in functional mode, 67 shift-mode misses
+# at fast), and the mux's own registers as well (u_rx.fall_q[0] at
+# 4.123 ns).
 if {!$::env(CLOCK_TEST_ROUTED)} {
   puts "clock test muxes: off (CLOCK_TEST_ROUTED 0)"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
@@ -161,7 +168,7 @@ foreach mux $muxes {
     }
   }
   if {$feed ne ""} {
-    lappend moves [list $head $a1 $feed]
+    lappend moves [list $head $a1 $feed $mux]
     lappend added [$mux getName]
   }
   puts [format "clock test muxes: %s, %d registers at %.3f to %.3f ns (midpoint %.3f) against a mean of %.3f ns, %s, %d buffers" \
@@ -170,10 +177,32 @@ foreach mux $muxes {
 # the moves come after every insert_buffer, which the estimator refuses
 # once the timer's netlist has been edited otherwise (EST-0104); buffers left
 # without a load go, up to a net that still has one
+set feeds 0
 foreach move $moves {
-  lassign $move head net feed
+  lassign $move head net feed mux
   disconnect_pin [get_nets [$net getName]] $head
-  connect_pin [get_nets [$feed getName]] $head
+  set source [[$feed getFirstOutput] getInst]
+  set from [$source getBBox]
+  set to [$mux getBBox]
+  set distance [ord::dbu_to_microns [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]]
+  if {$distance > $::env(CLOCK_TEST_REACH)} {
+    # a far net feeds the new branch through a buffer beside its driver, so
+    # that the branch's wire does not load the net's own subtree
+    set name clock_test_feed_[incr feeds]
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TEST_FEED_CELL)] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $branch
+    [sta::sta_to_db_pin $head] connect $branch
+    $inst setLocation [$from xMin] [$from yMin]
+    $inst setPlacementStatus PLACED
+    lappend added $name
+    puts [format "clock test muxes: %s beside %s, %.0f um from %s" $name [$source getName] $distance [$mux getName]]
+  } else {
+    connect_pin [get_nets [$feed getName]] $head
+  }
   lappend stale $net $feed
   while {1} {
     set loads 0
@@ -207,6 +236,6 @@ foreach net $stale {
 foreach inst $::eco_kept {
   $inst setPlacementStatus PLACED
 }
-puts "clock test muxes: $n buffers added, [expr {[llength $added] - $n}] test inputs moved"
+puts "clock test muxes: $n buffers added, [llength $moves] test inputs moved, $feeds through a feed buffer"
 eco_route_finish $added clock_test
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -184,6 +184,8 @@ export ECO_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.10 Metal5 0.10
 # mean of 2.536 ns over the port registers, and sign-off's shift-mode port
 # skew 1.5105 ns against 1.5 ns
 export CLOCK_TEST_ROUTED = 1
+export CLOCK_TEST_REACH = 200
+export CLOCK_TEST_FEED_CELL = sg13g2_buf_8
 # decap cells break the kit's Metal1 spacing once the nets are routed, so only
 # plain fill goes in after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
