@@ -146,6 +146,15 @@ Runs
    63   savaii_eq clock tree       (50)      -0.424 ns  -16.6 ns   -2.568 ns  n/a      n/a   n/a          closure (49)
    63   savaii_eq global route     (50)      -0.454 ns  -35.7 ns   -2.288 ns  116      n/a   n/a          closure (49)
    63   savaii_eq detailed route   (50)      -1.486 ns  -36.7 ns   n/a        n/a      0     n/a          closure (49)
+   64   eq_mf     global route     (51)      -0.159 ns  -7.8 ns    n/a        n/a      n/a   n/a          closure (51)
+   64   eq_mf     routed, views    (51)      +0.618 ns  0          n/a        n/a      n/a   n/a          closure (51)
+   65   eq_mf     routed, sign-off (52)      +0.580 ns  0          +0.053 ns  0        0     58%          closure (51)
+   65   eq_mf     ECO, sign-off    (52)      +0.042 ns  0          +0.055 ns  0        0     n/a          closure (51)
+   65   savaii_eq clock tree       (52)      -0.467 ns  -20.2 ns   -1.836 ns  n/a      n/a   n/a          closure (51)
+   65   savaii_eq global route     (52)      -0.392 ns  -34.9 ns   -1.893 ns  0        n/a   n/a          closure (51)
+   65   savaii_eq detailed route   (52)      -0.188 ns  -0.609 ns  n/a        n/a      0     n/a          closure (51)
+   65   savaii_eq routed, sign-off (52)      +0.118 ns  0          +0.019 ns  0        0     58.5%        closure (51)
+   66   savaii_eq routed, sign-off (53)      +0.108 ns  0          -0.232 ns  0        0     n/a          closure (51)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -337,6 +346,21 @@ with the tree stage of commit 75cc789, on copies of run 62's partition and
 of its chip up to placement (keys unchanged), and from the routed repair on
 with commit 408c4da. The detailed route row's setup is the routed
 extraction's at slow, read ahead of the routed repair (same record).
+(51) ``SIGNOFF_ARGS=--record make signoff`` from a clean clone of commit
+9565b24 with an empty build folder, started at 23:23 and stopped at about
+01:00 in its second wave; the rows are the partition's repair lines and its
+routed extraction (closure, "Runs 64 to 66: both levels of the mended RTL
+laid out again").
+(52) The same command from a clean clone of commit 9be7e80 with an empty
+build folder on 15 cores, started at 06:13, the clone advanced to commits
+1e9822b and 938c836 (sign-off configuration only) during the run. The chip's
+detailed route row is the routed extraction's at slow ahead of the routed
+repair, and its sign-off row the chip's SIGNOFF FAIL on the shift-mode port
+skew (same record).
+(53) ``SIGNOFF_ARGS=--record make signoff`` in run 65's clone advanced to
+commit 7371890, started at 08:50; the keys kept the partition and the chip
+up to detailed routing. SIGNOFF FAIL on hold (the row's figure, shift mode
+at fast) and on the shift-mode port skew (same record).
 
 .. table:: Model and bench runs
 
@@ -350,6 +374,7 @@ extraction's at slow, read ahead of the routed repair (same record).
    model, swap steps          ed002b9 (3) worst swap 5.53 dB, 308 of 1,689 over 1.0 dB         model-swap-steps
    model, swap steps          ed002b9     worst swap 1.71 dB, 168 of 1,689 over 1.0 dB         model-swap-steps
    model, preecho 22 fields   eb6de11     mse_step_db 1.08 dB (1.67 dB without the term)   model-swap-steps
+   model, ISI by source       e9ffe8e     pre-echo ISI 55 to 75% of P, x1.18 to 1.23 after  model-swap-steps
    chip bench, first          (2)         zeros after the first swap in all runs           chip-bench-first
    signoff bench              f595bbc     15 of 15 items, msym_per_s 11.4, mse 0.799 dB    chip-bench-first
    signoff mutants, chip      f595bbc     passed, 3 of 30 and 4 of 20 survivors, 161 s     (below)

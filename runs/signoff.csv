@@ -1,18 +1,18 @@
 name,figure,value
 eq_mf,bench_mse_step_db,1.081
 eq_mf,bench_msym_per_s,11.4
-eq_mf,cell_area_um2,438871
+eq_mf,cell_area_um2,440359
 eq_mf,core_area_um2,1.27832e+06
 eq_mf,die_area_um2,1.31363e+06
 eq_mf,excepted_endpoints,2543
 eq_mf,exceptions,4
-eq_mf,hold_slack_ns,0.07152
+eq_mf,hold_slack_ns,0.053318
 eq_mf,period_ns,7.2727
-eq_mf,power_mw,71.4537
-eq_mf,setup_slack_ns,0.273171
+eq_mf,power_mw,71.0541
+eq_mf,setup_slack_ns,0.580251
 eq_mf,synth_cells,28286
 eq_mf,timed_endpoints,16344
-eq_mf,wire_length_um,2.1622e+06
+eq_mf,wire_length_um,1.64481e+06
 eq_mf_eco,bench_mse_step_db,1.081
 eq_mf_eco,bench_msym_per_s,11.4
 eq_mf_eco,cell_area_um2,444399
