@@ -15,18 +15,18 @@ eq_mf,timed_endpoints,16344
 eq_mf,wire_length_um,1.64481e+06
 eq_mf_eco,bench_mse_step_db,1.081
 eq_mf_eco,bench_msym_per_s,11.4
-eq_mf_eco,cell_area_um2,444399
+eq_mf_eco,cell_area_um2,445878
 eq_mf_eco,core_area_um2,1.27832e+06
 eq_mf_eco,die_area_um2,1.31363e+06
 eq_mf_eco,excepted_endpoints,2569
 eq_mf_eco,exceptions,4
-eq_mf_eco,hold_slack_ns,0.069381
+eq_mf_eco,hold_slack_ns,0.054575
 eq_mf_eco,period_ns,7.2727
-eq_mf_eco,power_mw,71.9067
-eq_mf_eco,setup_slack_ns,0.238488
+eq_mf_eco,power_mw,71.4825
+eq_mf_eco,setup_slack_ns,0.041661
 eq_mf_eco,synth_cells,28956
 eq_mf_eco,timed_endpoints,16500
-eq_mf_eco,wire_length_um,2.21009e+06
+eq_mf_eco,wire_length_um,1.69518e+06
 savaii_eq,bench_mse_step_db,1.081
 savaii_eq,bench_msym_per_s,11.4
 savaii_eq,cell_area_um2,604310

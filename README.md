@@ -102,7 +102,7 @@ partition alone).
 | hold, fast 1.32 V -40 C | met | eq_mf +0.053 ns; eq_mf ECO +0.055 ns; chip +0.019 ns | chip +0.057 ns in the functional mode, +0.018 ns in shift |
 | shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at eq_mf; chip port skew **1.5105 ns, missed** | chip port skew 1.394 ns |
 | reset recovery | met | met at both levels | met |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6 | chip met at all 5 at slow |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (run 66, least 0.433 ns at FB2) | chip met at all 5 at slow |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (sign-off bench) | the same |
 | slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | **missed**: 1.081 dB on the bench's 22-field preecho case; 1.71 dB over the model's 78 runs (`make swap-steps`); listed in signoff/pending | not measured on the 22-field case |
 | bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels (CI and sign-off) | passed |
