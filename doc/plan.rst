@@ -781,9 +781,13 @@ load; the partition's registers then arrive after the chip's median by the
 difference, which the spread across both levels shows.
 
 The tree builder's own tree spread the chip's registers by 1.5 ns at slow
-(run 57), so the flow pads it (CLOCK_BALANCE, CLOCK_BALANCE_ROUTED). Every
-branch gets an sg13g2_buf_2 chain up to the latest register of either level,
-at the tree stage and twice on the routed database. The partition's
+(run 57), and 0.92 ns with the clock repeaters by load group (run 65). The
+flow can pad it (CLOCK_BALANCE, CLOCK_BALANCE_ROUTED), which is off in the
+default flow, since the padded tree of trial run 58 met the spread and
+missed setup and runs 59 and 60 with it did not complete; the chip's spread
+is therefore listed as missed. Padded, every branch gets an sg13g2_buf_2
+chain up to the latest register of either level, at the tree stage and
+twice on the routed database. The partition's
 registers count at the pin's arrival plus their latest insertion
 (CLOCK_PARTITION_INSERTION, 2.620 ns, check-targets' figure on the
 partition's final database, since its slow view's maximum clock tree path
@@ -798,9 +802,11 @@ reach. A stage on the routed database centres each mux's registers, each at
 the edge that clocks it, on the mean of every CORE_CLK register: a chain
 ahead of the test input of a mux whose registers lead, and for one whose
 registers lag, a test input taken from an earlier net of the buffers that
-feed it. The receive unit needs the latter, since the input pad passes
-CORE_CLK's falling edge about 1.2 ns later than its rising edge at slow and
-its falling-edge registers carry that difference (trial run 58c).
+feed it, through a buffer beside that net's driver where the driver lies
+more than 200 um from the mux (CLOCK_TEST_ROUTED, CLOCK_TEST_REACH). The
+receive unit needs the latter, since the input pad passes CORE_CLK's falling
+edge about 1.2 ns later than its rising edge at slow and its falling-edge
+registers carry that difference (trial run 58c, run 65).
 
 One exception to the balanced tree is allowed at the chip: a register whose
 input has less than 0.1 ns of setup slack after the routed setup repair,
