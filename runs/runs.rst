@@ -155,6 +155,7 @@ Runs
    65   savaii_eq detailed route   (52)      -0.188 ns  -0.609 ns  n/a        n/a      0     n/a          closure (51)
    65   savaii_eq routed, sign-off (52)      +0.118 ns  0          +0.019 ns  0        0     58.5%        closure (51)
    66   savaii_eq routed, sign-off (53)      +0.108 ns  0          -0.232 ns  0        0     n/a          closure (51)
+   67   savaii_eq routed, sign-off (54)      +0.114 ns  0          -0.071 ns  0        0     n/a          closure (51)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -361,6 +362,9 @@ skew (same record).
 commit 7371890, started at 08:50; the keys kept the partition and the chip
 up to detailed routing. SIGNOFF FAIL on hold (the row's figure, shift mode
 at fast) and on the shift-mode port skew (same record).
+(54) The same clone advanced to commit 7c489b8, started at 10:42; SIGNOFF
+FAIL on shift-mode hold (the row's figure, at fast); the chip ECO and the
+last wave were not completed (closure, "Run 67").
 
 .. table:: Model and bench runs
 

@@ -14,7 +14,7 @@ and a 56-pad ring.
 
 ![Routed partition](doc/eq_mf_routed.png)
 
-The routed chip of run 66 (`make picture`): signal pads blue, supply pads
+The routed chip of run 66 (`make picture`; run 67 adds one buffer to it): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
@@ -27,9 +27,9 @@ and 38, taken from sign-off's setup report.
 
 ## Status
 
-Figures in this section come from runs 65 and 66 (commits 9be7e80 to
-7371890; runs/closure.rst, "Runs 64 to 66: both levels of the mended RTL
-laid out again") unless another run is named.
+Figures in this section come from runs 65 to 67 (commits 9be7e80 to
+7c489b8; runs/closure.rst, "Runs 64 to 66: both levels of the mended RTL
+laid out again" and "Run 67") unless another run is named.
 
 **The chip and the chip-level ECO of this RTL are not signed off.** The
 partition and its tap-window ECO are. The last chip that signed off is run
@@ -77,14 +77,18 @@ Where the layout of this RTL stands:
   DFE's history registers), since the stage had fed the receive mux straight
   from a clock net driven 1.76 mm away; the chip-level ECO and
   `make flat-timing` failed the same way.
-- Commit 7c489b8 feeds such a mux through a buffer beside the far net's
-  driver. On a copy of the stage's input it moved the receive mux's
-  registers from 3.104 to 4.407 ns to 2.585 to 3.872 ns in shift mode and
-  left the mean over every CORE_CLK register as it was (the flow's own
-  timing). Run 67, `make signoff` of that commit on run 66's build, was
-  started at 10:42 to lay out the chip's routed repair again and sign off
-  every level, and had **not completed** when this was written; no figure of
-  it is given here.
+- `savaii_eq`, run 67 (commit 7c489b8, which feeds such a mux through a
+  buffer beside the far net's driver): **SIGNOFF FAIL** on one item, hold
+  in shift mode, -0.071 ns at fast (15 endpoints) and -0.024 ns at typical
+  (2), from u_dfe.u_fb.capture_code[30] to the scan input of
+  u_dfe.u_fb.update_row_next[3]; the shift-mode port skew now passes
+  (1.115 ns, u_rx.fall_q[0] at 3.678 ns against a mean of 2.562 ns), setup
+  +0.114 ns, functional hold +0.041 ns at fast, power 134.96 mW, every
+  other check passed or open under its 'tool:' row or the slicer error
+  goal. The flow's own shift-mode hold passes had ended at +0.053 ns at
+  fast. The chip-level ECO on it and the checks after it had not finished
+  when this was written. The next step is a scripted hold stage on this
+  routed database for those scan inputs.
 
 The last signed-off chip (run 57, commit 8119511) lacks the three RTL mends
 of the ring, the bank swap and the receive FIFO, the known-sidelobe term,
@@ -100,7 +104,7 @@ partition alone).
 |---|---|---|---|
 | core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.580 ns; eq_mf ECO +0.042 ns; chip +0.118 ns | chip and chip ECO +0.096 ns |
 | hold, fast 1.32 V -40 C | met | eq_mf +0.053 ns; eq_mf ECO +0.055 ns; chip +0.019 ns | chip +0.057 ns in the functional mode, +0.018 ns in shift |
-| shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at eq_mf; chip port skew **1.5105 ns, missed** | chip port skew 1.394 ns |
+| shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at eq_mf; chip port skew **1.5105 ns, missed** (run 67: 1.115 ns, but shift hold **-0.071 ns** at fast) | chip port skew 1.394 ns |
 | reset recovery | met | met at both levels | met |
 | SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (run 66, least 0.433 ns at FB2) | chip met at all 5 at slow |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (sign-off bench) | the same |
@@ -124,8 +128,8 @@ since it keeps the chip's database; its power includes the ECO partition
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- The chip and its ECO of this RTL: not signed off, as above. Run 67 is the
-  next pass.
+- The chip and its ECO of this RTL: not signed off, as above; run 67
+  misses shift-mode hold at 15 scan inputs by up to 0.071 ns.
 - The slicer error limit (signoff/pending, swap-steps and
   bench_mse_step_db): **missed**, and no mend within the structure was
   found. model/swap_isi.py splits the slicer error around each swap on four
