@@ -206,7 +206,9 @@ their own clocks, and the flow's functional hold repair therefore never sees
 those inputs. Five delay cells (sg13g2_dlygate4sd3_1) stand behind each RX_D,
 RING_FS and RING_DI pad for that reason. The chip's flow then repairs
 shift-mode hold on the routed database, with the shift constraints at the slow
-and fast corners, by delay cells in front of the failing data pins.
+and fast corners, by delay cells in front of the failing data pins, and once
+more at the fast and typical corners on the final database, after the last
+antenna repair and before the fill.
 
 Partition ports
 ~~~~~~~~~~~~~~~

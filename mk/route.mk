@@ -146,8 +146,15 @@ TOP_LOGS = $(TOP)/logs/ihp-sg13g2/savaii_eq/base
 # legalization and the antenna diodes had changed the wiring around them, so
 # the load pass runs once more after the last setup pass, before the last
 # antenna repair, with the margin of LOAD_CAP_FACTOR.
+# Shift-mode hold is repaired once more on the database after the last antenna
+# repair, at the fast and the typical corner, since every stage from the slew
+# pass on changes cells or wires after the eco stage's shift passes: in run 67
+# those passes ended at +0.053 ns at fast, while sign-off of the final
+# database read -0.071 ns at fast and -0.024 ns at typical, at scan inputs of
+# the DFE's feedback unit. The antenna repair then runs on the nets of the
+# added delay cells.
 $(TOP)/final.key: $(TOP)/eco.done $(MF)/fill.done FORCE
-	$(call key,$(TOP)/eco.key $(MF_RESULTS)/6_final.gds flow/legalize.tcl flow/antennas.tcl flow/savaii_eq/load_buffer.tcl scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
+	$(call key,$(TOP)/eco.key $(MF_RESULTS)/6_final.gds flow/legalize.tcl flow/antennas.tcl flow/eco_extract.tcl flow/savaii_eq/load_buffer.tcl flow/savaii_eq/hold_delay.tcl flow/savaii_eq/eco_route.tcl scripts/chip_fill.py scripts/block_fill.py,savaii_eq,finishing)
 $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/legalize.tcl RUN_LOG_NAME_STEM=5_2_legalize
 	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas
@@ -157,6 +164,12 @@ $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=slow ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_load
 	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/load_buffer.tcl CORNERS=slow ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_load
 	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas_again
+	for corner in fast typ; do \
+	  $(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl CORNERS=$$corner ECO_INPUT=5_2_route RUN_LOG_NAME_STEM=5_2_extract_final_shift_$$corner && \
+	  $(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/savaii_eq/hold_delay.tcl CORNERS=$$corner ECO_SDC=5_2_shift.sdc ECO_STEM=final_shift_$$corner \
+	    ECO_INPUT=5_2_route ECO_OUTPUT=5_2_route RUN_LOG_NAME_STEM=5_2_final_shift_$$corner || exit 1; \
+	done
+	$(TOP_ROUTED_ORFS) run RUN_SCRIPT=flow/antennas.tcl RUN_LOG_NAME_STEM=5_2_antennas_last
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(TOP_RESULTS)/6_final.def); \
 	  $(KIT_LAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
