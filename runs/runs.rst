@@ -156,6 +156,9 @@ Runs
    65   savaii_eq routed, sign-off (52)      +0.118 ns  0          +0.019 ns  0        0     58.5%        closure (51)
    66   savaii_eq routed, sign-off (53)      +0.108 ns  0          -0.232 ns  0        0     n/a          closure (51)
    67   savaii_eq routed, sign-off (54)      +0.114 ns  0          -0.071 ns  0        0     n/a          closure (51)
+   68   eq_mf     routed, sign-off (55)      +0.580 ns  0          +0.053 ns  0        0     n/a          closure (55)
+   68   eq_mf     ECO, sign-off    (55)      +0.042 ns  0          +0.055 ns  0        0     n/a          closure (55)
+   68   savaii_eq routed, sign-off (55)      +0.115 ns  0          +0.052 ns  0        n/a   n/a          closure (55)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -365,6 +368,12 @@ at fast) and on the shift-mode port skew (same record).
 (54) The same clone advanced to commit 7c489b8, started at 10:42; SIGNOFF
 FAIL on shift-mode hold (the row's figure, at fast); the chip ECO and the
 last wave were not completed (closure, "Run 67").
+(55) ``SIGNOFF_ARGS=--record make signoff`` from a clean clone of commit
+e184d24 with an empty build folder on 15 cores, started at 01:16; the chip's
+flow ended at 06:09. The chip's sign-off row gives its slack check (42 of
+42 passed; hold is shift mode at fast), whose DRC, RTL, mutant, goal and
+record checks had not ended when this was recorded, nor the chip ECO's
+sign-off (closure, "Run 68").
 
 .. table:: Model and bench runs
 

@@ -27,12 +27,15 @@ and 38, taken from sign-off's setup report.
 
 ## Status
 
-Figures in this section come from runs 65 to 67 (commits 9be7e80 to
-7c489b8; runs/closure.rst, "Runs 64 to 66: both levels of the mended RTL
-laid out again" and "Run 67") unless another run is named.
+Figures in this section come from runs 65 to 68 (commits 9be7e80 to
+e184d24; runs/closure.rst, "Runs 64 to 66: both levels of the mended RTL
+laid out again", "Run 67" and "Run 68") unless another run is named.
 
 **The chip and the chip-level ECO of this RTL are not signed off.** The
-partition and its tap-window ECO are. The last chip that signed off is run
+partition and its tap-window ECO are. Run 68's chip sign-off passed timing,
+shift-mode hold included, and every check that had ended when this was
+written; its DRC, RTL, mutant, goal and record checks and the chip-level
+ECO's sign-off had not ended. The last chip that signed off is run
 57's (commit 8119511, release 1.0), of the RTL before the mends below.
 
 The RTL holds four mends made after release 1.0, each shown first by a test
@@ -86,9 +89,22 @@ Where the layout of this RTL stands:
   +0.114 ns, functional hold +0.041 ns at fast, power 134.96 mW, every
   other check passed or open under its 'tool:' row or the slicer error
   goal. The flow's own shift-mode hold passes had ended at +0.053 ns at
-  fast. The chip-level ECO on it and the checks after it had not finished
-  when this was written. The next step is a scripted hold stage on this
-  routed database for those scan inputs.
+  fast. The chip-level ECO on it and the checks after it were not
+  completed.
+- `savaii_eq`, run 68 (commit e184d24, whose flow repairs shift-mode
+  hold once more on the final database, at fast and then at typical): that
+  pass read run 67's 15 misses at fast (-0.071 ns) and put 26 delay cells in
+  front of 18 pins of the DFE's feedback unit. Sign-off passed slack (42 of
+  42 items: setup +0.115 ns at slow, shift-mode hold +0.052 ns at fast and
+  +0.115 ns at typical), clocks (the shift-mode port skew among them),
+  design, size, placement, antenna, structure, bench, grid, crossings,
+  equiv, parasitics, electrical, corners, coverage, constraints, SDC,
+  exceptions, power, macros, gatesim, LVS and IR, with routing open on its
+  'tool:' row; DRC, RTL, mutants, goals and the record, the chip-level ECO's
+  sign-off and the last wave had not ended when this was written.
+  `make check-targets-savaii_eq` failed on clock skew alone (0.900 ns at
+  slow, 0.395 ns at fast, 1.025 and 0.523 ns across the levels); scan shift
+  on the routed netlists and the DFE update proof passed.
 
 The last signed-off chip (run 57, commit 8119511) lacks the three RTL mends
 of the ring, the bank swap and the receive FIFO, the known-sidelobe term,
@@ -100,11 +116,11 @@ run --release` passed on run 57's build at eq_mf and eq_mf_eco (29 checks
 each). Earlier marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the
 partition alone).
 
-| target | specification | this RTL: eq_mf and its ECO signed off (runs 65 and 66), chip not signed off (run 65) | last signed-off chip (run 57, commit 8119511) |
+| target | specification | this RTL: eq_mf and its ECO signed off (runs 65 to 68), chip of run 68 | last signed-off chip (run 57, commit 8119511) |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.580 ns; eq_mf ECO +0.042 ns; chip +0.118 ns | chip and chip ECO +0.096 ns |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.053 ns; eq_mf ECO +0.055 ns; chip +0.019 ns | chip +0.057 ns in the functional mode, +0.018 ns in shift |
-| shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at eq_mf; chip port skew **1.5105 ns, missed** (run 67: 1.115 ns, but shift hold **-0.071 ns** at fast) | chip port skew 1.394 ns |
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.580 ns; eq_mf ECO +0.042 ns; chip +0.115 ns | chip and chip ECO +0.096 ns |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.053 ns; eq_mf ECO +0.055 ns; chip shift mode +0.052 ns (run 68; run 65: +0.019 ns) | chip +0.057 ns in the functional mode, +0.018 ns in shift |
+| shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at eq_mf; chip shift hold +0.052 ns at fast and the port skew met in run 68's slack and clocks checks (run 65: port skew **1.5105 ns, missed**; run 67: shift hold **-0.071 ns** at fast) | chip port skew 1.394 ns |
 | reset recovery | met | met at both levels | met |
 | SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (run 66, least 0.433 ns at FB2) | chip met at all 5 at slow |
 | throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (sign-off bench) | the same |
@@ -117,7 +133,7 @@ partition alone).
 | clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.183 ns slow, 0.127 ns fast (met); chip **0.917 ns** slow, 0.400 ns fast, across the levels 1.043 ns (`make check-targets`, run 65) | chip 1.502 ns slow |
 | clock-pin slew, typical | 150 ps | eq_mf 144.6 ps; chip 100.4 ps | chip 122.7 ps |
 | static IR drop | 2% chip, 1% partition | eq_mf 0.26%; chip 1.90% | chip 1.95% |
-| power | (reported) | eq_mf 71.05 mW, eq_mf ECO 71.48 mW; chip 134.85 mW | chip 138.73 mW |
+| power | (reported) | eq_mf 71.05 mW, eq_mf ECO 71.48 mW; chip 134.85 mW (run 65) | chip 138.73 mW |
 | DRC, LVS, antennas | clean | clean at both levels | clean |
 | equivalence, crossings, structure, constraints | pass | pass at both levels; chip rtl open on 36 registers as a 'tool:' row | the same |
 | flat timing | met | met on run 65 (func setup +0.118 ns at slow, func hold +0.103 ns and shift hold +0.050 ns at fast, `make flat-timing`); not met on run 66 (the hold misses above) | met |
@@ -128,8 +144,12 @@ since it keeps the chip's database; its power includes the ECO partition
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- The chip and its ECO of this RTL: not signed off, as above; run 67
-  misses shift-mode hold at 15 scan inputs by up to 0.071 ns.
+- The chip and its ECO of this RTL: not signed off. Run 68's chip
+  sign-off passed timing (shift-mode hold +0.052 ns at fast, +0.115 ns at
+  typical) and every check that had ended; DRC, RTL, mutants, goals, the
+  record and the chip-level ECO's sign-off had not ended, and the chip rows
+  of runs/signoff.csv, which the record check compares (excepted endpoints,
+  power, wire length), are still run 57's.
 - The slicer error limit (signoff/pending, swap-steps and
   bench_mse_step_db): **missed**, and no mend within the structure was
   found. model/swap_isi.py splits the slicer error around each swap on four
