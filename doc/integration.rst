@@ -89,8 +89,8 @@ The new Liberty views carry the partition's clock insertion after the ECO,
 which the ECO holds within the frozen registers' range. The chip's tree
 balance against the partition is checked again on the new views, by ``make
 check-targets-savaii_eq`` and the chip's ECO sign-off. The spread across both
-levels already misses its limit at the chip (1.502 ns at slow against
-0.4 ns in run 57), so that check can only show whether the ECO widens it.
+levels already misses its limit at the chip (1.025 ns at slow against
+0.4 ns in run 69), so that check can only show whether the ECO widens it.
 
 Chip level
 ----------
@@ -118,16 +118,16 @@ straps. Its signal connections are not planned in this design.
 Clocks
 ------
 
-.. table:: Clocks (insertion at the registers, make check-targets, run 57)
+.. table:: Clocks (insertion at the registers, make check-targets, run 69)
 
    ========= ==== ==================== ============================================ ===================== =====================
    clock     pad  period               registers                                    insertion, slow       insertion, fast
    ========= ==== ==================== ============================================ ===================== =====================
-   CORE_CLK  23   7.2727 ns,           3,768 at the chip level                      2.232 to 3.734 ns     0.965 to 1.930 ns
-                  50 ns in shift mode  2,543 in eq_mf                               3.154 to 3.447 ns     1.404 to 1.663 ns
-   RX_CLK    7    87.719 ns            215, DDR capture and FIFO write side         0.889 to 2.178 ns     0.374 to 1.320 ns
-   RING_CLK  55   100 ns               72, ring shift register and frame logic      0.885 to 0.893 ns     0.378 to 0.383 ns
-   OUT_CLK   36   87.2724 ns, output   13 output registers (OUT_LAUNCH)             4.376 to 4.382 ns     1.844 to 1.848 ns
+   CORE_CLK  23   7.2727 ns,           3,943 at the chip level                      2.217 to 3.116 ns     0.972 to 1.367 ns
+                  50 ns in shift mode  2,543 in eq_mf                               3.059 to 3.242 ns     1.367 to 1.495 ns
+   RX_CLK    7    87.719 ns            112, DDR capture and FIFO write side         0.759 to 2.017 ns     0.323 to 1.253 ns
+   RING_CLK  55   100 ns               75, ring shift register and frame logic      0.913 to 0.927 ns     0.389 to 0.397 ns
+   OUT_CLK   36   87.2724 ns, output   13 output registers (OUT_LAUNCH)             3.842 to 3.855 ns     1.646 to 1.652 ns
    ========= ==== ==================== ============================================ ===================== =====================
 
 RX_CLK and RING_CLK are asynchronous to CORE_CLK. Every crossing passes a
@@ -138,16 +138,15 @@ carries 0.22 ns setup and 0.05 ns hold uncertainty. In both test modes the
 test clock muxes put the RX, ring and output registers on CORE_CLK.
 
 The partition's clock pin is fed from the chip's CORE_CLK tree, and its
-registers sit 2.327 to 2.620 ns behind its clock port at slow and 1.032 to
-1.291 ns at fast, its SRAM clock pins 1.265 to 2.050 ns at slow (``make
-check-targets-eq_mf`` on the partition alone, runs 55 and 57, with its clock latency
-padding). The chip taps the pin by that register
-insertion, its slow view's maximum clock tree path; in runs 55 and 57 no chip tree
-node leads the median register by so much, and the pin is fed from the
-earliest node. The core clock's spread across both levels is then the
-chip's own, 1.502 ns at slow and 0.965 ns at fast (run 57), against the
-specification's 0.4 ns, the partition's registers lying inside the chip's
-range. This is an open item of the chip.
+registers sit 2.255 to 2.438 ns behind its clock port at slow and 1.006 to
+1.133 ns at fast, its SRAM clock pins 1.258 to 1.693 ns at slow (``make
+check-targets-eq_mf`` on the partition alone, run 69). The chip taps the
+pin by that register insertion, its slow view's maximum clock tree path; in
+run 69 no chip tree node leads the median register by so much, and the pin
+is fed from the earliest node (clknet_0_core_clk). The core clock's spread
+across both levels is then 1.025 ns at slow and 0.523 ns at fast (run 69),
+against the specification's 0.4 ns, the partition's registers reaching past the
+late end of the chip's range. This is an open item of the chip.
 
 Reset pins
 ----------
@@ -167,7 +166,7 @@ each reset pad to the first synchronizer stage by one core period, and do not
 check removal there. In TEST_MODE RING_RST_N and the soft resets are masked,
 and RST_N resets every register directly. Recovery from the reset
 synchronizers into the registers is timed at both levels, and sign-off met it
-in run 57.
+in run 69.
 
 Timing budgets
 --------------
@@ -197,8 +196,8 @@ shift mode as follows.
    shift  TEST_MODE                                               held high
    ====== ======================================================= =============================================================
 
-Sign-off of run 57 met setup and hold under these budgets in both modes, and
-its bar of 1.5 ns on the shift-mode skew at the port registers (1.394 ns).
+Sign-off of run 69 met setup and hold under these budgets in both modes, and
+its bar of 1.5 ns on the shift-mode skew at the port registers (1.114 ns).
 
 In shift mode the receive and ring registers take CORE_CLK through their test
 clock muxes, while the functional constraints time RX_D, RING_FS and RING_DI by
@@ -222,8 +221,8 @@ with 10 fF. At 7.2727 ns this leaves 2.91 ns inside the partition for each
 port path and 4.36 ns to the chip's register and wire.
 
 The flat timing of both levels together (``make flat-timing``) met setup by
-0.096 ns at slow in the functional mode and hold by 0.018 ns at fast in the
-shift mode in run 57.
+0.115 ns at slow in the functional mode, and hold by 0.111 ns at fast in the
+functional mode and by 0.052 ns at fast in the shift mode, in run 69.
 
 Scan chains
 -----------
@@ -255,16 +254,16 @@ and the chip's TopMetal2 straps join them.
 The specification's static IR-drop limit of 3% a rail is shared as 2% for the
 chip level and 1% for the partition, because their drops add.
 
-.. table:: Static IR drop (sign-off of run 57)
+.. table:: Static IR drop (sign-off of run 69)
 
    ========= ====== ========
    level     limit  measured
    ========= ====== ========
-   savaii_eq 2%     1.95%
-   eq_mf     1%     0.25%
+   savaii_eq 2%     1.90%
+   eq_mf     1%     0.26%
    ========= ====== ========
 
-Added at their worst points, the drops come to 2.20%, within 3%. Both analyses
+Added at their worst points, the drops come to 2.16%, within 3%. Both analyses
 are static, on the typical-corner power of the workload run. The chip's
 analysis leaves out the pads' own current and does not analyse IOVDD and
 IOVSS. The partition's takes ideal supplies at its TopMetal1 pins.

@@ -781,7 +781,7 @@ load; the partition's registers then arrive after the chip's median by the
 difference, which the spread across both levels shows.
 
 The tree builder's own tree spread the chip's registers by 1.5 ns at slow
-(run 57), and 0.92 ns with the clock repeaters by load group (run 65). The
+(run 57), and 0.90 ns with the clock repeaters by load group (run 69). The
 flow can pad it (CLOCK_BALANCE, CLOCK_BALANCE_ROUTED), which is off in the
 default flow, since the padded tree of trial run 58 met the spread and
 missed setup and runs 59 and 60 with it did not complete; the chip's spread

@@ -159,6 +159,9 @@ Runs
    68   eq_mf     routed, sign-off (55)      +0.580 ns  0          +0.053 ns  0        0     n/a          closure (55)
    68   eq_mf     ECO, sign-off    (55)      +0.042 ns  0          +0.055 ns  0        0     n/a          closure (55)
    68   savaii_eq routed, sign-off (55)      +0.115 ns  0          +0.052 ns  0        n/a   n/a          closure (55)
+   69   eq_mf     routed, sign-off 5546fbc   +0.580 ns  0          +0.053 ns  0        0     n/a          closure (56)
+   69   eq_mf     ECO, sign-off    5546fbc   +0.042 ns  0          +0.055 ns  0        0     n/a          closure (56)
+   69   savaii_eq routed, sign-off 5546fbc   +0.115 ns  0          +0.052 ns  0        0     58.5%        closure (56)
    ==== ========= ================ ========= ========== ========== ========== ======== ===== ============ ======================
 
 (1) RTL from the working tree before commit f595bbc, without the DFE's timing
@@ -374,6 +377,12 @@ flow ended at 06:09. The chip's sign-off row gives its slack check (42 of
 42 passed; hold is shift mode at fast), whose DRC, RTL, mutant, goal and
 record checks had not ended when this was recorded, nor the chip ECO's
 sign-off (closure, "Run 68").
+(56) ``SIGNOFF_ARGS=--record make signoff`` from a clean clone of commit
+5546fbc with an empty build folder on 15 cores, started at 08:32 and ended
+at 11:10 (partition views 37 minutes, chip flow 90 minutes, chip sign-off
+27 minutes). eq_mf and its ECO SIGNOFF PASS; the chip and the chip ECO
+SIGNOFF OPEN on their signoff/pending rows alone; hold is shift mode at
+fast. These are the chip rows of runs/signoff.csv (closure, "Run 69").
 
 .. table:: Model and bench runs
 

@@ -29,31 +29,31 @@ eq_mf_eco,timed_endpoints,16500
 eq_mf_eco,wire_length_um,1.69518e+06
 savaii_eq,bench_mse_step_db,1.081
 savaii_eq,bench_msym_per_s,11.4
-savaii_eq,cell_area_um2,604310
+savaii_eq,cell_area_um2,594358
 savaii_eq,core_area_um2,2.85323e+06
-savaii_eq,die_area_um2,5712100
-savaii_eq,excepted_endpoints,16636
+savaii_eq,die_area_um2,5.7121e+06
+savaii_eq,excepted_endpoints,17206
 savaii_eq,exceptions,17
-savaii_eq,hold_slack_ns,0.017984
+savaii_eq,hold_slack_ns,0.052235
 savaii_eq,max_delays_ns,200.909
 savaii_eq,period_ns,7.2727
-savaii_eq,power_mw,138.725
-savaii_eq,setup_slack_ns,0.095585
-savaii_eq,synth_cells,36222
-savaii_eq,timed_endpoints,29863
-savaii_eq,wire_length_um,3.36423e+06
+savaii_eq,power_mw,134.967
+savaii_eq,setup_slack_ns,0.114853
+savaii_eq,synth_cells,36373
+savaii_eq,timed_endpoints,30393
+savaii_eq,wire_length_um,2.2918e+06
 savaii_eq_eco,bench_mse_step_db,1.081
 savaii_eq_eco,bench_msym_per_s,11.4
-savaii_eq_eco,cell_area_um2,604310
+savaii_eq_eco,cell_area_um2,594358
 savaii_eq_eco,core_area_um2,2.85323e+06
-savaii_eq_eco,die_area_um2,5712100
-savaii_eq_eco,excepted_endpoints,16636
+savaii_eq_eco,die_area_um2,5.7121e+06
+savaii_eq_eco,excepted_endpoints,17206
 savaii_eq_eco,exceptions,17
-savaii_eq_eco,hold_slack_ns,0.017984
+savaii_eq_eco,hold_slack_ns,0.052235
 savaii_eq_eco,max_delays_ns,200.909
 savaii_eq_eco,period_ns,7.2727
-savaii_eq_eco,power_mw,139.194
-savaii_eq_eco,setup_slack_ns,0.095585
-savaii_eq_eco,synth_cells,36222
-savaii_eq_eco,timed_endpoints,29863
-savaii_eq_eco,wire_length_um,3.36423e+06
+savaii_eq_eco,power_mw,135.396
+savaii_eq_eco,setup_slack_ns,0.114853
+savaii_eq_eco,synth_cells,36373
+savaii_eq_eco,timed_endpoints,30393
+savaii_eq_eco,wire_length_um,2.2918e+06

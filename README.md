@@ -14,29 +14,39 @@ and a 56-pad ring.
 
 ![Routed partition](doc/eq_mf_routed.png)
 
-The routed chip of run 66 (`make picture`; run 67 adds one buffer to it): signal pads blue, supply pads
+The routed chip of run 69 (`make picture`): signal pads blue, supply pads
 grey, bond pads gold, SRAM macros orange with a dark bar on their pin edge,
 the `eq_mf` partition light blue, standard cells green, the process-monitor
 keep-out and the placement blockage beside FB0 hatched red. Below it the
-routed partition of runs 65 and 66 (`make picture-eq_mf`), with its six
-SRAMs and its ports on the west and east edges.
+routed partition of run 69 (`make picture-eq_mf`), with its six SRAMs and
+its ports on the west and east edges.
 doc/savaii_eq_dfe_density.png (`make density-picture`) maps the cell
-density of the DFE channel between the feedback macros on run 66.
+density of the DFE channel between the feedback macros on run 69.
 runs/run35_worst_path.txt keeps the DFE path that missed setup in runs 35
 and 38, taken from sign-off's setup report.
 
 ## Status
 
-Figures in this section come from runs 65 to 68 (commits 9be7e80 to
-e184d24; runs/closure.rst, "Runs 64 to 66: both levels of the mended RTL
-laid out again", "Run 67" and "Run 68") unless another run is named.
+Figures in this section come from run 69, `SIGNOFF_ARGS=--record make
+signoff` from a clean clone of commit 5546fbc with an empty build folder
+(runs/closure.rst, "Run 69"), unless another run is named. The chip rows
+of runs/signoff.csv are that run's; with them, the chip's and the chip
+ECO's sign-off run again on that build without `--record` passed the
+record check.
 
-**The chip and the chip-level ECO of this RTL are not signed off.** The
-partition and its tap-window ECO are. Run 68's chip sign-off passed timing,
-shift-mode hold included, and every check that had ended when this was
-written; its DRC, RTL, mutant, goal and record checks and the chip-level
-ECO's sign-off had not ended. The last chip that signed off is run
-57's (commit 8119511, release 1.0), of the RTL before the mends below.
+| level | sign-off (run 69, commit 5546fbc) |
+|---|---|
+| `eq_mf` | **SIGNOFF PASS**, 28 checks |
+| `eq_mf` tap-window ECO | **SIGNOFF PASS**, 28 checks |
+| `savaii_eq` | **SIGNOFF OPEN**, 27 checks passed; open only on its rows in signoff/pending: routing and rtl ('tool:' rows) and the slicer error goal (a miss) |
+| `savaii_eq` chip-level ECO | **SIGNOFF OPEN**, the same 27 passed and the same three rows open |
+
+No check of the run failed outside signoff/pending. Of the own checks that
+`make signoff` runs, `make check-targets-savaii_eq` (clock skew) and `make
+swap-steps` (slicer error) fail, each as a listed miss; the rest pass.
+Release 1.0 (commit 8119511, run 57) is of the RTL before the mends below
+and has the three defects of the ring, the bank swap and the receive FIFO;
+run 69's layout is of the current RTL.
 
 The RTL holds four mends made after release 1.0, each shown first by a test
 that failed on the old RTL and passes now (runs/swap-fifo-ring.rst,
@@ -44,112 +54,59 @@ runs/model-swap-steps.rst):
 
 - RING_RST_N on the core edge that starts an access could leave the ring
   unanswered until RST_N or run a partly loaded command (commits d5b94fb
-  and 2113662; `make unit-sim-ring`, 26 of 61 runs failed before);
+  and 2113662; `make unit-sim-ring`);
 - a second ready mark made in the cycle of a bank swap was lost (commit
-  d5b94fb; `make unit-sim-mf`, 8 of 42 cases failed before);
+  d5b94fb; `make unit-sim-mf`);
 - after an overflow and an RX_CLK stop the receive FIFO dropped the first
   sample of the restart (commit d5b94fb; the bench's rxstop run);
 - taps toggled across the coring edge between estimates, most of all the
   main path's PN511 sidelobe at lag 65 (commit 05ad7d3, the known-sidelobe
   term of the tap formula).
 
+The chip's sign-off bench in run 69 passed its rxstop run among 15 of 15
+items, and CI of commit 5546fbc passed `make unit-sim-mf` (42 cases) and
+`make unit-sim-ring` (48 runs).
+
 The chip's sign-off entry for RING_RST_N names the three reset-domain
 crossings that the mended ring has, where registers that RST_N alone resets
 take data from registers that the ring reset clears at any time, each with
 the reason that makes it safe (commit 1e9822b; sign-off does not judge
-reset-domain crossings). The chip's crossings check passed on this RTL in
-runs 65 and 66 (14 of 14 items).
+reset-domain crossings). The chip's crossings check passed (14 of 14 items).
 
-Where the layout of this RTL stands:
+Shift-mode hold at the chip is repaired by delay cells after the routed
+repair (slow and fast corners) and once more on the final database after
+the last antenna repair (fast and typical corners). In run 69 that last
+pass found 15 endpoints at fast missing by up to 0.071 ns, all in the DFE's
+feedback unit, put 26 delay cells in front of 18 of its pins and left
++0.052 ns; the antenna pass after it found no violation.
 
-- `eq_mf`: **SIGNOFF PASS** (28 checks) in runs 65 and 66, setup +0.580 ns,
-  hold +0.053 ns, power 71.05 mW; register skew 0.183 ns at slow and
-  0.127 ns at fast (`make check-targets-eq_mf` passed); all six SRAM read
-  paths met (`make sram-read-slack-eq_mf`).
-- Its tap-window ECO: **SIGNOFF PASS** (28 checks), setup +0.042 ns, hold
-  +0.055 ns, power 71.48 mW.
-- `savaii_eq`, run 65 (commit 938c836's flow): **SIGNOFF FAIL** on one item,
-  the shift-mode port skew at slow, 1.5105 ns against 1.5 ns (the receive
-  unit's falling-edge registers, u_rx.fall_q[0] at 4.046 ns against a mean
-  of 2.536 ns); setup +0.118 ns, hold +0.019 ns, power 134.85 mW, every other
-  check passed or open under its 'tool:' row or the slicer error goal. The
-  chip-level ECO on it failed the same way.
-- `savaii_eq`, run 66 (commit 7371890, the routed test clock mux stage
-  switched on): **SIGNOFF FAIL** on that skew (1.5056 ns) and on hold
-  (-0.176 ns at fast in the functional mode, -0.232 ns in shift mode, the
-  DFE's history registers), since the stage had fed the receive mux straight
-  from a clock net driven 1.76 mm away; the chip-level ECO and
-  `make flat-timing` failed the same way.
-- `savaii_eq`, run 67 (commit 7c489b8, which feeds such a mux through a
-  buffer beside the far net's driver): **SIGNOFF FAIL** on one item, hold
-  in shift mode, -0.071 ns at fast (15 endpoints) and -0.024 ns at typical
-  (2), from u_dfe.u_fb.capture_code[30] to the scan input of
-  u_dfe.u_fb.update_row_next[3]; the shift-mode port skew now passes
-  (1.115 ns, u_rx.fall_q[0] at 3.678 ns against a mean of 2.562 ns), setup
-  +0.114 ns, functional hold +0.041 ns at fast, power 134.96 mW, every
-  other check passed or open under its 'tool:' row or the slicer error
-  goal. The flow's own shift-mode hold passes had ended at +0.053 ns at
-  fast. The chip-level ECO on it and the checks after it were not
-  completed.
-- `savaii_eq`, run 68 (commit e184d24, whose flow repairs shift-mode
-  hold once more on the final database, at fast and then at typical): that
-  pass read run 67's 15 misses at fast (-0.071 ns) and put 26 delay cells in
-  front of 18 pins of the DFE's feedback unit. Sign-off passed slack (42 of
-  42 items: setup +0.115 ns at slow, shift-mode hold +0.052 ns at fast and
-  +0.115 ns at typical), clocks (the shift-mode port skew among them),
-  design, size, placement, antenna, structure, bench, grid, crossings,
-  equiv, parasitics, electrical, corners, coverage, constraints, SDC,
-  exceptions, power, macros, gatesim, LVS and IR, with routing open on its
-  'tool:' row; DRC, RTL, mutants, goals and the record, the chip-level ECO's
-  sign-off and the last wave had not ended when this was written.
-  `make check-targets-savaii_eq` failed on clock skew alone (0.900 ns at
-  slow, 0.395 ns at fast, 1.025 and 0.523 ns across the levels); scan shift
-  on the routed netlists and the DFE update proof passed.
-
-The last signed-off chip (run 57, commit 8119511) lacks the three RTL mends
-of the ring, the bank swap and the receive FIFO, the known-sidelobe term,
-the registered field sync prefix match (commit a1defbc) and the update
-product's select register (commit 2767dcf), the RING_RST_N crossing entry,
-and the scan stitching column by column (commit 9565b24). Its chip and
-chip-level ECO ended **SIGNOFF OPEN** on two 'tool:' rows (below); `signoff
-run --release` passed on run 57's build at eq_mf and eq_mf_eco (29 checks
-each). Earlier marks: 92c60e5 (run 38), 2262e85 (run 35) and 242797f (the
-partition alone).
-
-| target | specification | this RTL: eq_mf and its ECO signed off (runs 65 to 68), chip of run 68 | last signed-off chip (run 57, commit 8119511) |
-|---|---|---|---|
-| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.580 ns; eq_mf ECO +0.042 ns; chip +0.115 ns | chip and chip ECO +0.096 ns |
-| hold, fast 1.32 V -40 C | met | eq_mf +0.053 ns; eq_mf ECO +0.055 ns; chip shift mode +0.052 ns (run 68; run 65: +0.019 ns) | chip +0.057 ns in the functional mode, +0.018 ns in shift |
-| shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at eq_mf; chip shift hold +0.052 ns at fast and the port skew met in run 68's slack and clocks checks (run 65: port skew **1.5105 ns, missed**; run 67: shift hold **-0.071 ns** at fast) | chip port skew 1.394 ns |
-| reset recovery | met | met at both levels | met |
-| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6; chip met at all 5 at slow (run 66, least 0.433 ns at FB2) | chip met at all 5 at slow |
-| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (sign-off bench) | the same |
-| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | **missed**: 1.081 dB on the bench's 22-field preecho case; 1.71 dB over the model's 78 runs (`make swap-steps`); listed in signoff/pending | not measured on the 22-field case |
-| bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels (CI and sign-off) | passed |
-| gate-level simulation | passes | eq_mf and chip passed | passed |
-| scan shift on the routed netlists | every chain flushes | passed (run 65, `make scan-shift-routed`) | passed |
-| four-state reset simulation | no control output unknown after reset | passes (`make reset-sim`) | passed |
-| die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square, core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um | the same |
-| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.183 ns slow, 0.127 ns fast (met); chip **0.917 ns** slow, 0.400 ns fast, across the levels 1.043 ns (`make check-targets`, run 65) | chip 1.502 ns slow |
-| clock-pin slew, typical | 150 ps | eq_mf 144.6 ps; chip 100.4 ps | chip 122.7 ps |
-| static IR drop | 2% chip, 1% partition | eq_mf 0.26%; chip 1.90% | chip 1.95% |
-| power | (reported) | eq_mf 71.05 mW, eq_mf ECO 71.48 mW; chip 134.85 mW (run 65) | chip 138.73 mW |
-| DRC, LVS, antennas | clean | clean at both levels | clean |
-| equivalence, crossings, structure, constraints | pass | pass at both levels; chip rtl open on 36 registers as a 'tool:' row | the same |
-| flat timing | met | met on run 65 (func setup +0.118 ns at slow, func hold +0.103 ns and shift hold +0.050 ns at fast, `make flat-timing`); not met on run 66 (the hold misses above) | met |
+| target | specification | run 69 |
+|---|---|---|
+| core clock, slow 1.08 V 125 C, setup | 7.2727 ns, met | eq_mf +0.580 ns; eq_mf ECO +0.042 ns; chip +0.115 ns (u_dfe.u_ff.update_product_i[4]) |
+| hold, fast 1.32 V -40 C | met | eq_mf +0.053 ns; eq_mf ECO +0.055 ns; chip +0.113 ns in the functional mode, +0.052 ns in shift (+0.115 ns at typical) |
+| shift mode, 50 ns | setup and hold met, port skew at most 1.5 ns | met at both levels; chip port skew 1.114 ns |
+| reset recovery | met | met at both levels |
+| SRAM read paths | within the 1.3 to 1.5 ns left by the access time | eq_mf met at all 6 (least 1.693 ns); chip met at all 5 at slow (least 0.525 ns, FB2) |
+| throughput at 11.4 MSym/s input | at least 11.4 MSym/s | 11.40 MSym/s (sign-off bench) |
+| slicer error step at a tap swap, moving pre-echo | at most 1.0 dB | **missed**: 1.081 dB on the bench's 22-field preecho case; 1.71 dB over the model's 78 runs (`make swap-steps`); listed in signoff/pending |
+| bench runs, coverage, mutants | all pass; 90% of lines and branches; 85% of 30, 70% of 20 | passed at both levels |
+| gate-level simulation | passes | passed at both levels |
+| scan shift on the routed netlists | every chain flushes | passed (`make scan-shift-routed`, 8 chains) |
+| four-state reset simulation | no control output unknown after reset | passed (`make reset-sim`) |
+| die and core | 2,390 um die at most (the specification's goal) | die 2,390 um square, core 1,688.64 x 1,689.66 um, partition 960.00 x 1,368.36 um |
+| clock skew at registers | 0.4 ns at each level and corner | eq_mf 0.183 ns slow, 0.127 ns fast (met); chip **0.900 ns** slow, 0.395 ns fast, across the levels **1.025 ns** slow, **0.523 ns** fast (`make check-targets`); listed in signoff/pending |
+| clock-pin slew, typical | 150 ps | eq_mf 144.6 ps; chip 99.5 ps |
+| static IR drop | 2% chip, 1% partition | eq_mf 0.26%; chip 1.90% |
+| power, typical, workload run | (reported) | eq_mf 71.05 mW, eq_mf ECO 71.48 mW; chip 134.97 mW, chip ECO 135.40 mW |
+| DRC, LVS, antennas | clean | clean at all four levels |
+| equivalence, crossings, structure, constraints | pass | pass at all four levels; chip rtl open on 36 registers as a 'tool:' row |
+| flat timing | met | met (`make flat-timing`: func setup +0.115 ns at slow, func hold +0.111 ns and shift hold +0.052 ns at fast) |
 
 The chip ECO's timing, clock, electrical and layout figures are the chip's,
-since it keeps the chip's database; its power includes the ECO partition
-(135.28 mW in run 65).
+since it keeps the chip's database; its power includes the ECO partition.
 
 Open items, each also in signoff/pending or runs/ where it applies:
 
-- The chip and its ECO of this RTL: not signed off. Run 68's chip
-  sign-off passed timing (shift-mode hold +0.052 ns at fast, +0.115 ns at
-  typical) and every check that had ended; DRC, RTL, mutants, goals, the
-  record and the chip-level ECO's sign-off had not ended, and the chip rows
-  of runs/signoff.csv, which the record check compares (excepted endpoints,
-  power, wire length), are still run 57's.
 - The slicer error limit (signoff/pending, swap-steps and
   bench_mse_step_db): **missed**, and no mend within the structure was
   found. model/swap_isi.py splits the slicer error around each swap on four
@@ -164,30 +121,31 @@ Open items, each also in signoff/pending or runs/ where it applies:
   slicer error by 2.5 to 10 dB at each move in the model, moves away from a
   swap are not measured by mse_step_db, and the verification channels'
   quadrature rail is a stand-in at half the Hilbert amplitude.
-- Clock skew at registers: chip 0.917 ns at slow in run 65 against 0.4 ns
-  (run 57: 1.502 ns; the attempts on the chip's tree are in
-  signoff/pending and runs/closure.rst). The padded tree of trial runs 58
-  to 60 met it on its final database but missed setup there; it is off.
+- Clock skew at registers: chip 0.900 ns at slow against 0.4 ns, 1.025 ns
+  across the levels. The padded tree of trial runs 58 to 60 met it on its
+  final database but missed setup there; it is off (signoff/pending and
+  runs/closure.rst give the attempts).
 - 'tool:' rows, each with the check that stands in:
   `savaii_eq:routing:top_layer` (and the ECO's) counts the chip's ports,
   which are the 70 um TopMetal2 bond pads of the kit's I/O cells (`make
-  signal-layers`: no router wire of a signal net above Metal5, 36,566 of
-  36,620 routed signal nets on Metal5 and below in run 66, the rest the
-  pads' own pins); `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE
+  signal-layers`: no router wire of a signal net above Metal5, 36,567 of
+  36,621 routed signal nets on Metal5 and below, the rest the pads' own
+  pins); `savaii_eq:rtl:registers` (and the ECO's) reads 36 DFE
   tap-update registers as differing from the RTL behind the Booth-mapped
   products (`make equiv-dfe-update` proves all 36 equal to the RTL on the
   synthesized netlist, and equiv ties that netlist to the final one). Both
-  were judged again by signoff 1.6d in runs 65 and 66 and read as before.
+  were judged again by signoff 1.6d in run 69 and read as before.
 - Weaknesses: in the default flow the slew pass (flow/eco_design.tcl) still
   puts a buffer in front of an input pin that is over its slew limit, which
   in runs 35, 38, 43 and 45 put sg13g2_buf_2 in front of FB2's clock pin and
   in front of two antenna diodes, whose protection then applies to the
-  buffer's short net. The chip's setup passes after the useful-skew stage
-  cannot buffer on a routed database (RSZ-0075, then RSZ-0074) and go on
-  with sizing alone, so setup after them rests on the margins left before.
-  The flow's own timing at the global route's hold repair reads the
-  forwarded output clock with the corners mixed (u_out.eq_soft[0] at
-  -1.893 ns in run 65), which sign-off, one corner at a time, passes. The
+  buffer's short net (in run 69 FB2's clock pin hangs on the tree's leaf
+  buffer clkbuf_leaf_8_core_clk; the diodes' nets were not read). The
+  chip's setup passes after the useful-skew stage cannot buffer on a routed
+  database (RSZ-0075, then RSZ-0074) and go on with sizing alone, so setup
+  after them rests on the margins left before. The flow's own timing at the
+  global route's hold repair reads the forwarded output clock with the
+  corners mixed, which sign-off, one corner at a time, passes. The
   partition ECO's setup margin is 0.042 ns.
 - Surviving mutants that no port can observe are listed in runs/mutants.rst.
 
